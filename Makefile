@@ -5,14 +5,14 @@ RUNS = workload opt2_low opt1_mix core_reset host_reset bist_packet regs low_snr
 SIM_JOBS ?= 6
 
 .PHONY: picture ci ci-sim ci-flow model-test vectors vectors-check unit function bench mutants acs \
-  reset4 current-density keepout synth floorplan place check-floorplan check-floorplan-bad early \
+  reset4 current-density keepout bist-power bist-power-run synth floorplan place check-floorplan check-floorplan-bad early \
   signoff gds $(FINAL_CHECKS)
 
 # the simulation side and the flow side run side by side
 ci:
 	$(MAKE) -j2 ci-sim ci-flow
 
-ci-sim: model-test vectors-check unit function acs reset4 current-density keepout
+ci-sim: model-test vectors-check unit function acs reset4 current-density keepout bist-power
 
 ci-flow: check-floorplan check-floorplan-bad early
 
@@ -44,6 +44,9 @@ current-density:
 keepout:
 	$(MAKE) -C tests/keepout test negative
 
+bist-power:
+	$(MAKE) -C tests/bist_power test negative
+
 # sign-off groups that need only the sources, coverage included since the RTL freeze
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIM_JOBS) --out build/signoff/function
@@ -73,7 +76,7 @@ early: check-floorplan
 FINAL = $(RESULTS)/6_final
 SCAN_CHAINS = build/flow/reports/ihp-sg13g2/ofdmrx_chip/base/scan_chains.txt
 SIGNOFF_JOBS ?= 8
-FINAL_CHECKS = scan-flush bist-final reset4-final floorplan-final keepout-final current-density-final
+FINAL_CHECKS = scan-flush bist-final reset4-final floorplan-final keepout-final current-density-final bist-power-final
 
 gds:
 	$(MAKE) -C flow gds
@@ -103,6 +106,13 @@ keepout-final:
 
 current-density-final:
 	$(MAKE) -C tests/current_density check negative RUN=build/signoff/ofdmrx_chip
+
+# the power-on BIST window of the same workload run, in a power analysis of its own
+bist-power-run:
+	signoff run signoff/ofdmrx_chip_bist.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/bist
+
+bist-power-final: bist-power-run
+	$(MAKE) -C tests/bist_power check negative
 
 # the layout picture in the README, from the final database
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef

@@ -1111,6 +1111,18 @@ module ofdmrx_tb;
     #(POWER_ON_RESET_NS);
     core_rst_n_i = 1'b1;
     host_rst_n_i = 1'b1;
+
+    // power-on BIST window for the power analysis
+    if (test_name == "workload") begin
+      $display("FIGURE bist_start_ns %0d", int'($realtime));
+      fork
+        begin
+          wait (mbist_done_o === 1'b1);
+          $display("FIGURE bist_done_ns %0d", int'($realtime));
+        end
+      join_none
+    end
+
     fork
       begin
         #(2.0 * HOST_PERIOD_NS);
