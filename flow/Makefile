@@ -20,8 +20,10 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/sdc/func.sdc $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR
   $(FLOW_DIR)/pad_straps.tcl $(FLOW_DIR)/config.mk
 PLACE_INPUTS = $(FLOW_DIR)/place_checks.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/config.mk
 CTS_INPUTS = $(FLOW_DIR)/clock_macros.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/sdc/func.sdc $(FLOW_DIR)/config.mk
+CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts_design.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/sdc/shift.sdc $(FLOW_DIR)/config.mk
 GRT_INPUTS = $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/config.mk
 ROUTE_INPUTS = $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/config.mk
+ECO_INPUTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/config.mk
 FINISH_INPUTS = $(FLOW_DIR)/keepout_fill.tcl $(FLOW_DIR)/config.mk
 GDS_INPUTS = $(FLOW_DIR)/seal_ring.sh $(FLOW_DIR)/front_fill.py $(FLOW_DIR)/config.mk
 
@@ -43,7 +45,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish gds check_floorplan check_floorplan_bad power_sources core_area
+.PHONY: synth floorplan place cts cts_repair grt route eco finish gds check_floorplan check_floorplan_bad power_sources core_area
 
 synth:
 	$(call run_stage,synth,1_2_yosys.v,$(SYNTH_INPUTS),,yosys -V,$(ORFS) do-yosys-canonicalize do-yosys)
@@ -60,17 +62,32 @@ place: floorplan
 cts: place
 	$(call run_stage,cts,4_cts.odb,$(CTS_INPUTS),place,openroad -version,$(ORFS) do-cts)
 
-grt: cts
-	$(call run_stage,grt,5_1_grt.odb,$(GRT_INPUTS),cts,openroad -version,$(ORFS) do-5_1_grt)
+# Design rules, in the functional constraints, and hold in scan shift are
+# repaired in two sessions after the tree, and the tree's database is written over.
+cts_repair: cts
+	$(call run_stage,cts_repair,4_cts.odb,$(CTS_REPAIR_INPUTS),cts,openroad -version, \
+	  cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb && cp $(FLOW_DIR)/sdc/shift.sdc $(RESULTS)/shift.sdc && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/cts_design.tcl RUN_LOG_NAME_STEM=4_2_cts_design && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold)
+
+grt: cts_repair
+	$(call run_stage,grt,5_1_grt.odb,$(GRT_INPUTS),cts_repair,openroad -version,$(ORFS) do-5_1_grt)
 
 route: grt
 	$(call run_stage,route,5_route.odb,$(ROUTE_INPUTS),grt,openroad -version, \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Repair on the routed database, with extracted parasitics. The filled
+# database of the route stage stays as it is, and the repaired one replaces
+# 5_route.odb.
+eco: route
+	$(call run_stage,eco,5_route.odb,$(ECO_INPUTS),route,openroad -version, \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
 # The metal fill is taken out of the keep-out before the final database is
 # written. The hook is named here, beside the stage that runs it.
-finish: route
-	$(call run_stage,finish,6_final.odb,$(FINISH_INPUTS),route,openroad -version, \
+finish: eco
+	$(call run_stage,finish,6_final.odb,$(FINISH_INPUTS),eco,openroad -version, \
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/keepout_fill.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 # The seal ring joins the merged stream as a cell of its own, and the front-end

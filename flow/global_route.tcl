@@ -4,12 +4,11 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# The repair after global routing is skipped. Its repair_design put a
-# buffer beyond the legalizer's reach twice (DPL-0036 on wire49973 and
-# wire49983, inside repair_design's own legalization), and its timing repair
-# had spent 20 minutes without progress in the first back-end run, on slack
-# that global route reads about 0.6 ns worse than extraction does. Slew,
-# capacitance and timing are judged on the routed database instead.
+# The repair after global routing is skipped. Its repair_design legalizes as
+# it buffers, and it put a buffer beyond the legalizer's reach twice, on the
+# core's top edge inside the keep-out's span (DPL-0036 on wire49983 and
+# wire50468). Slew, capacitance and timing are repaired after the tree instead,
+# and on the routed database.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 # Output pads beside the keep-out are reached around it, through the channel

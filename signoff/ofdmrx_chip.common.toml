@@ -1,10 +1,14 @@
 design = "design.json"
 patience = 4
 
+# another flow folder: signoff run ... -D results=FOLDER
+[vars]
+results = "build/flow/results/ihp-sg13g2/ofdmrx_chip/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ofdmrx_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ofdmrx_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ofdmrx_chip/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # pad cells time with their own Liberty
 [[corner]]
