@@ -25,7 +25,7 @@ GRT_INPUTS = $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/config.mk
 ROUTE_INPUTS = $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/config.mk
 ECO_INPUTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/config.mk
 FINISH_INPUTS = $(FLOW_DIR)/keepout_fill.tcl $(FLOW_DIR)/config.mk
-GDS_INPUTS = $(FLOW_DIR)/seal_ring.sh $(FLOW_DIR)/front_fill.py $(FLOW_DIR)/config.mk
+GDS_INPUTS = $(FLOW_DIR)/seal_ring.sh $(FLOW_DIR)/front_fill.py $(FLOW_DIR)/metal_fill.py $(FLOW_DIR)/config.mk
 
 # The build folder outlives the checkout, whose files all carry the date of the
 # checkout, so a stage is judged by content. The hash of its inputs, the hash of
@@ -77,27 +77,30 @@ route: grt
 	$(call run_stage,route,5_route.odb,$(ROUTE_INPUTS),grt,openroad -version, \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Repair on the routed database, with extracted parasitics. The filled
-# database of the route stage stays as it is, and the repaired one replaces
-# 5_route.odb.
+# Repair on the routed database, with extracted parasitics, into 5_4_eco.odb.
+# It is not yet part of the chain: its incremental global route had not ended
+# after 45 minutes in the second full pass.
 eco: route
-	$(call run_stage,eco,5_route.odb,$(ECO_INPUTS),route,openroad -version, \
+	$(call run_stage,eco,5_4_eco.odb,$(ECO_INPUTS),route,openroad -version, \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # The metal fill is taken out of the keep-out before the final database is
 # written. The hook is named here, beside the stage that runs it.
-finish: eco
-	$(call run_stage,finish,6_final.odb,$(FINISH_INPUTS),eco,openroad -version, \
+finish: route
+	$(call run_stage,finish,6_final.odb,$(FINISH_INPUTS),route,openroad -version, \
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/keepout_fill.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
-# The seal ring joins the merged stream as a cell of its own, and the front-end
-# fill is drawn into the merged stream's top cell afterwards.
+# The seal ring joins the merged stream as a cell of its own. The front-end fill
+# and then the metal fill, which tops up the flow's own, are drawn into the
+# merged stream's top cell afterwards.
 gds: finish
 	$(call run_stage,gds,6_final.gds,$(GDS_INPUTS),finish,klayout -v, \
 	  $(FLOW_DIR)/seal_ring.sh $(RESULTS)/6_final.def $(FLOW_WORK)/objects/ihp-sg13g2/ofdmrx_chip/base/sealring.gds && \
 	  $(ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged && \
 	  klayout -b -r $(FLOW_DIR)/front_fill.py -rd input=$(RESULTS)/6_1_merged.gds \
-	    -rd def_file=$(RESULTS)/6_final.def -rd output=$(RESULTS)/6_final.gds)
+	    -rd def_file=$(RESULTS)/6_final.def -rd output=$(RESULTS)/6_2_front_fill.gds && \
+	  klayout -b -r $(FLOW_DIR)/metal_fill.py -rd input=$(RESULTS)/6_2_front_fill.gds \
+	    -rd def_file=$(RESULTS)/6_final.def -rd threads=$(NUM_CORES) -rd output=$(RESULTS)/6_final.gds)
 
 check_floorplan: place
 	PLACED_ODB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_DIR)/config.mk \

@@ -7,8 +7,11 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
 proc ::extract_and_report {stage} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
   puts "eco: $stage"
   report_worst_slack -max
   report_worst_slack -min
@@ -77,4 +80,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 extract_and_report after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -4,22 +4,29 @@ import sys
 import klayout.db as db
 
 ACTIV, GATPOLY, EDGE_SEAL, BOUNDARY = (1, 0), (5, 0), (39, 0), (189, 0)
-ACTIV_FILL, GATPOLY_FILL = (1, 22), (5, 22)
+ACTIV_FILL, GATPOLY_FILL, ACTIV_MASK = (1, 22), (5, 22), (1, 20)
 
 # Fill keeps 1.5 um from every cell outline, which covers the rules' spaces to
 # Activ, GatPoly, Cont, NWell and PWell:block inside the cells.
 MARGIN = 1.5
 
-# One tile of 5 um holds a 3.4 um Activ square crossed by a GatPoly bar that
-# overhangs it by 0.18 um, as the kit's own fill overlaps the two layers.
+# One tile of 5 um holds a 3.6 um Activ square under a 4 um GatPoly square,
+# which encloses it by 0.2 um against the 0.18 um of GFil.j. The free area
+# outside the cells is too small for the kit's GatPoly bars to reach the 15 %
+# of GFil.g, so the GatPoly square covers 64 % of the tile and Activ 52 %.
 TILE = (5.0, 5.0)
-SQUARE = (0.8, 0.8, 4.2, 4.2)
-BAR = (0.62, 1.8, 4.38, 3.2)
+ACTIV_SQUARE = (0.7, 0.7, 4.3, 4.3)
+GATPOLY_SQUARE = (0.5, 0.5, 4.5, 4.5)
 
 layout = db.Layout()
 layout.read(input)
 top = layout.top_cell()
 dbu = layout.dbu
+
+
+def fail(message):
+    print("front fill: " + message, file=sys.stderr)
+    sys.exit(1)
 
 
 def box(x0, y0, x1, y1):
@@ -35,45 +42,46 @@ def layer_region(cell, layer):
 # the seal ring's inner edge bounds the fill
 seal = layer_region(top, EDGE_SEAL)
 if seal.is_empty():
-    sys.exit("front fill: no seal ring in the merged layout")
+    fail("no seal ring in the merged layout")
 inside = seal.holes().sized(-round(MARGIN / dbu))
 
-# every placed cell, pad and macro, and the placement blockages of the DEF
-outlines = db.Region()
-seal_cells = {cell.cell_index() for cell in layout.each_cell() if not layer_region(cell, EDGE_SEAL).is_empty()}
-for instance in top.each_inst():
-    if instance.cell_index in seal_cells:
-        continue
-    outlines.insert(instance.bbox())
+# Every placed cell, pad and macro of the DEF, and its placement blockages.
+# The streamer also places the DEF's vias and metal fill as cells, which
+# would close the pad ring's gap and the core's edge to fill if taken for
+# outlines.
 with open(def_file) as text:
     definition = text.read()
+components = definition.partition("\nCOMPONENTS ")[2].partition("\nEND COMPONENTS")[0]
+masters = set(re.findall(r"^ *- \S+ (\S+)", components, re.M))
+if not masters:
+    fail("no components in " + def_file)
+outlines = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name in masters:
+        outlines.insert(instance.bbox())
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", definition, re.M)[1])
 die_area = box(*(int(value) / units for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", definition, re.M).groups()))
 blockages = definition.partition("\nBLOCKAGES ")[2].partition("\nEND BLOCKAGES")[0]
 for corners in re.findall(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages, re.S):
     outlines.insert(box(*(int(value) / units for value in corners)))
 outlines.merge()
-free = inside - outlines.sized(round(MARGIN / dbu))
+free = (inside & db.Region(die_area)) - outlines.sized(round(MARGIN / dbu))
 
 tile = layout.create_cell("front_fill")
-tile.shapes(layout.layer(*ACTIV_FILL)).insert(box(*SQUARE))
-tile.shapes(layout.layer(*GATPOLY_FILL)).insert(box(*BAR))
+tile.shapes(layout.layer(*ACTIV_FILL)).insert(box(*ACTIV_SQUARE))
+tile.shapes(layout.layer(*GATPOLY_FILL)).insert(box(*GATPOLY_SQUARE))
 top.fill_region(free, tile.cell_index(), box(0, 0, *TILE), None, None, db.Vector(), None)
 
 # The streamer draws each cell's outline on prBoundary, which the density rules
 # would take for the chip's area, so the die outline is added there.
 top.shapes(layout.layer(*BOUNDARY)).insert(die_area)
 
-# figures over the die, counted per cell and instance
-die = die_area.area()
-for name, drawn, fill in (("Activ", ACTIV, ACTIV_FILL), ("GatPoly", GATPOLY, GATPOLY_FILL)):
-    area = {}
-    total = 0
-    for instance in top.each_inst():
-        cell = instance.cell
-        if cell.cell_index() not in area:
-            area[cell.cell_index()] = layer_region(cell, drawn).area() + layer_region(cell, fill).area()
-        total += area[cell.cell_index()] * instance.size()
-    print(f"front fill: {name} {100.0 * total / die:.1f} % of the die")
+# figures over the die, as the density rules count them
+die = db.Region(die_area)
+for name, layers in (("Activ", (ACTIV, ACTIV_FILL, ACTIV_MASK)), ("GatPoly", (GATPOLY, GATPOLY_FILL))):
+    covered = db.Region()
+    for layer in layers:
+        covered += layer_region(top, layer)
+    print(f"front fill: {name} {100.0 * (covered & die).area() / die.area():.1f} % of the die")
 
 layout.write(output)

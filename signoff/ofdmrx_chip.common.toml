@@ -146,3 +146,8 @@ reason = "In test mode the sample capture registers run on core_clk, and the tes
 name = ["u_pad_host_rx_ready_o/pad", "u_pad_host_tx_*/pad", "u_pad_mbist_*/pad"]
 reason = "The host link drives 10 pF on the board. The 16 mA output cell's Liberty limits its pad pin to 2.1 pF at the slow corner and 6.5 pF at the fast one, while its delay tables reach 15 pF."
 
+
+# The kit's extra rules are left out, as a release run of a design of over
+# 10,000 cells leaves them out.
+[decks]
+extra_rules = false

@@ -1,0 +1,140 @@
+import re
+import sys
+
+import klayout.db as db
+
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+DRAWN, PIN, FILL, NOFILL, SLIT = 0, 2, 22, 23, 24
+EDGE_SEAL, TRANS, MEMORY = (39, 0), (26, 0), (25, 0)
+
+# Fill keeps 0.5 um from other metal and other fill, over the 0.42 um of
+# MnFil.b and MnFil.c, and 1 um from TRANS (MnFil.d).
+SPACE = 0.5
+TRANS_SPACE = 1.0
+MIN_SPACE = 0.42
+MIN_WIDTH = 1.0
+
+# Squares and gaps of the fill grid per layer. Metal1 and Metal2 are sparse
+# under the pads and need the denser grid; Metal3 to Metal5 carry the pads'
+# own dense metal, so a lighter grid keeps them under the 60 % global bar.
+GRID = {
+    "Metal1": (4.0, 1.2),
+    "Metal2": (4.0, 1.2),
+    "Metal3": (4.0, 1.8),
+    "Metal4": (4.0, 1.8),
+    "Metal5": (4.0, 1.8),
+}
+
+layout = db.Layout()
+layout.read(input)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def fail(message):
+    print("metal fill: " + message, file=sys.stderr)
+    sys.exit(1)
+
+
+def um(value):
+    return round(value / dbu)
+
+
+def source(layer):
+    index = layout.find_layer(*layer)
+    if index is None:
+        return db.Region()
+    return top.begin_shapes_rec(index)
+
+
+class Total(db.TileOutputReceiver):
+    def __init__(self):
+        self.value = 0
+
+    def put(self, ix, iy, tile, area, dbu, clip):
+        self.value += area
+
+
+# die and routing blockages of the DEF, the keep-out among them
+with open(def_file) as text:
+    definition = text.read()
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", definition, re.M)[1])
+corners = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", definition, re.M)
+if corners is None:
+    fail("no die area in " + def_file)
+die = db.Box(*(um(int(value) / units) for value in corners.groups()))
+blockages = {}
+section = definition.partition("\nBLOCKAGES ")[2].partition("\nEND BLOCKAGES")[0]
+for layer, *box in re.findall(r"- LAYER (\w+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
+    blockages.setdefault(layer, db.Region()).insert(db.Box(*(um(int(value) / units) for value in box)))
+
+# the seal ring's inner edge and the die bound the fill
+seal = db.Region(source(EDGE_SEAL))
+seal.merge()
+if seal.is_empty():
+    fail("no seal ring in " + input)
+inside = seal.holes() & db.Region(die)
+
+# memories obstruct Metal1 to Metal4 and keep their own metal
+memories = db.Region()
+marker = layout.find_layer(*MEMORY)
+for instance in top.each_inst():
+    if marker is not None and not instance.cell.bbox(marker).empty():
+        memories.insert(instance.bbox())
+
+# Each tile computes the free area, cuts it along the gaps of the fill grid so
+# that every piece lies in one square, within the 5 um of MnFil.a2, and opens
+# it to MnFil.a1. Sizing squares off the corner where a short slanted edge
+# vanishes, so the opened piece is held to the free area again, and pieces
+# with slanted edges, beside the seal ring's corners and the pads' octagons, go.
+# An opened neck may leave two pieces closer than MnFil.b, and both go too.
+SCRIPT = """
+var blocked = (drawn + pins + flow).sized(space) + trans.sized(trans_space) + nofill + slit + obstructed;
+var free = (_tile & inside) - blocked - cuts;
+var pieces = (free.sized(-half).sized(half) & free).rectilinear;
+var faults = pieces.space_check(min_space).edges + pieces.width_check(min_width).edges;
+pieces = pieces.not_interacting(faults);
+_output(fill, pieces);
+_output(covered, ((drawn + pins + flow + pieces - slit) & _tile).area)
+"""
+
+for name, number in METALS.items():
+    square, gap = GRID[name]
+    pitch = um(square + gap)
+    cuts = db.Region()
+    for step in range(die.left // pitch, die.right // pitch + 1):
+        cuts.insert(db.Box(step * pitch + um(square), die.bottom, (step + 1) * pitch, die.top))
+    for step in range(die.bottom // pitch, die.top // pitch + 1):
+        cuts.insert(db.Box(die.left, step * pitch + um(square), die.right, (step + 1) * pitch))
+    obstructed = blockages.get(name, db.Region()).sized(um(SPACE))
+    if name != "Metal5":
+        obstructed += memories
+
+    # tiles of whole grid steps, so that no piece is cut at a tile's edge
+    processor = db.TilingProcessor()
+    processor.frame = die.to_dtype(dbu)
+    processor.dbu = dbu
+    processor.threads = int(threads)
+    processor.tile_size(40 * pitch * dbu, 40 * pitch * dbu)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.tile_border(2 * SPACE + 2 * MIN_WIDTH, 2 * SPACE + 2 * MIN_WIDTH)
+    for variable, layer in (("drawn", DRAWN), ("pins", PIN), ("flow", FILL), ("nofill", NOFILL), ("slit", SLIT)):
+        processor.input(variable, source((number, layer)))
+    processor.input("trans", source(TRANS))
+    processor.input("inside", inside)
+    processor.input("cuts", cuts)
+    processor.input("obstructed", obstructed)
+    for variable, value in (("space", SPACE), ("trans_space", TRANS_SPACE), ("half", MIN_WIDTH / 2),
+                            ("min_space", MIN_SPACE), ("min_width", MIN_WIDTH)):
+        processor.var(variable, um(value))
+    pieces = db.Region()
+    covered = Total()
+    processor.output("fill", pieces)
+    processor.output("covered", covered)
+    processor.queue(SCRIPT)
+    processor.execute(f"{name} fill")
+
+    top.shapes(layout.layer(number, FILL)).insert(pieces)
+    print(f"metal fill: {name} {100.0 * covered.value / die.area():.1f} % of the die, {pieces.count()} pieces added")
+
+layout.write(output)
