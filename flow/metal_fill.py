@@ -68,6 +68,13 @@ section = definition.partition("\nBLOCKAGES ")[2].partition("\nEND BLOCKAGES")[0
 for layer, *box in re.findall(r"- LAYER (\w+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
     blockages.setdefault(layer, db.Region()).insert(db.Box(*(um(int(value) / units) for value in box)))
 
+# The placement blockage is the keep-out, which takes no metal below TopMetal1.
+keepout = db.Region()
+for box in re.findall(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
+    keepout.insert(db.Box(*(um(int(value) / units) for value in box)))
+if keepout.is_empty():
+    fail("no keep-out blockage in " + def_file)
+
 # the seal ring's inner edge and the die bound the fill
 seal = db.Region(source(EDGE_SEAL))
 seal.merge()
@@ -106,7 +113,7 @@ for name, number in METALS.items():
         cuts.insert(db.Box(step * pitch + um(square), die.bottom, (step + 1) * pitch, die.top))
     for step in range(die.bottom // pitch, die.top // pitch + 1):
         cuts.insert(db.Box(die.left, step * pitch + um(square), die.right, (step + 1) * pitch))
-    obstructed = blockages.get(name, db.Region()).sized(um(SPACE))
+    obstructed = (blockages.get(name, db.Region()) + keepout).sized(um(SPACE))
     if name != "Metal5":
         obstructed += memories
 
