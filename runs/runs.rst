@@ -126,3 +126,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - 10 density rules, 6 antenna nets
      - 1.709
      - r08_first_full_pass.rst
+   * - second full pass
+     - ``0c4a1fc``
+     - GDS and sign-off in parts, SIGNOFF FAIL
+     - -5.955
+     - -1714
+     - -0.611
+     - 0
+     - 2 density rules (one window), 2 antenna nets
+     - 1.722
+     - r09_second_pass.rst

@@ -4,7 +4,7 @@ ofdmrx is a four-channel IEEE 802.15.4g MR-OFDM receive baseband (options 1 and 
 
 ![placed layout](runs/layout.png)
 
-The picture is the final database of the full pass (`make signoff` on a clean checkout of commit `8f96d77`, run record runs/r08_first_full_pass.rst), drawn by `make picture` (scripts/layout_png.py).
+The picture is the final database of the second full pass (run record runs/r09_second_pass.rst), drawn by `make picture` (scripts/layout_png.py).
 
 ## Targets and results
 
@@ -18,16 +18,18 @@ The picture is the final database of the full pass (`make signoff` on a clean ch
 | Synthesized size | at most 1.5 times the planned cells | 68,601 logic cells | sign-off size check on the scan-stitched placement of `5236a35` |
 | Core utilization | 52 % | 52.3 % (2084 um core, 2844 um die, 8.09 mm² at RTL freeze) | placement 11, `57f2ea2` |
 | Placed setup at slow, 1.08 V 125 C, 5 % OCV | about -0.38 ns at placement | -0.27 ns, TNS -1.54 ns | placement 11, `57f2ea2` |
-| Setup and hold after routing, every mode | met | setup -5.81 ns slow, -0.41 ns typical; hold -0.66 ns func, -1.88 ns shift (open) | full pass, `8f96d77` |
-| Slew and capacitance | Liberty's and the SDC's limits | 693 slew and 160 capacitance pins over at slow (open) | full pass, `8f96d77` |
-| Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | not measured: stale feed points stopped the check (open) | full pass, `8f96d77` |
-| Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | not measured, for want of the IR run's currents (open) | full pass, `8f96d77` |
-| Workload power | recorded | 36.2 mW | full pass, `8f96d77` |
-| DRC and LVS of the final GDS | clean | LVS clean; DRC fails 10 density rules, antenna 6 nets (open) | full pass, `8f96d77` |
-| BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,005 flip-flops flush | full pass, `8f96d77` |
-| Four-state reset, keep-out, floorplan rules on the final design | pass | pass | full pass, `8f96d77` |
+| Setup and hold after routing, every mode | met | setup -5.95 ns slow, -0.49 ns typical; hold -0.61 ns func and shift, removal -0.41 ns fast (open) | second full pass, `0c4a1fc` |
+| Slew and capacitance | Liberty's and the SDC's limits | 327 slew and 90 capacitance pins over at slow (open) | second full pass, `0c4a1fc` |
+| Clock-pin slew | at most 150 ps | 972.5 ps at typical, 212 pins (open) | second full pass, `0c4a1fc` |
+| Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | 0.13 % VDD, 0.14 % VSS | second full pass, `0c4a1fc` |
+| Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 26.1 % of that allowance, on a Metal1 rail | second full pass, `0c4a1fc` |
+| Workload power | recorded | 36.5 mW, sustained decoding after the power-on BIST | second full pass, `0c4a1fc` |
+| BIST power | below the workload's | 39.9 mW, above it (open) | second full pass, `0c4a1fc` |
+| DRC and LVS of the final GDS | clean | DRC fails one Metal2 and Metal3 density window over the keep-out; LVS clean; antenna 2 nets (open) | second full pass, `0c4a1fc` |
+| BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,005 flip-flops flush | second full pass, `0c4a1fc` |
+| Four-state reset, keep-out, floorplan rules on the final design | pass | pass | second full pass, `0c4a1fc` |
 
-The design is not signed off. The first full pass ended in SIGNOFF FAIL: timing, slew and capacitance, clock slew, antennas, metal density and the IR check miss, while equivalence, crossings, LVS, the grid, power, gate-level simulation and the own checks pass. The routed database had no timing or slew repair after the clock tree, which is the next work. Each miss stands in signoff/pending with its figure and cause.
+The design is not signed off. The second full pass (run record runs/r09_second_pass.rst) repairs slew and capacitance after the clock tree and hold in scan shift, and fills every metal layer. Against the first pass, all but one density window, the shift-mode tester-input hold, IR drop and current density now pass, and the slew, capacitance and antenna misses fell by about half. Setup, the functional hold and removal misses, the clock-pin slew at the decoder's metric banks and the BIST's power miss. The setup paths carry routing detours that placement parasitics cannot see, and the repair on routed parasitics (the ECO stage, `make -C flow eco`) did not finish its incremental route. Each miss stands in signoff/pending with its figure and cause.
 
 The chip is one flat level, so sign-off's timing is already flat, and no separate flat-timing script is needed.
 
@@ -43,7 +45,7 @@ The test command, which `.ci/run` calls, is:
 
 It runs two sides in parallel. The simulation side runs the model's tests, regenerates the bench vectors into build/ and compares them with tests/cases/, runs every unit bench, runs `signoff run signoff/ofdmrx_chip.toml --only lock,design,bench,mutants`, the workload at ACS_UNITS 16 and 64, the four-state reset check on the RTL and the current-density script's own tests. The flow side runs synthesis, floorplan and placement, the floorplan and scan check with its refusal of a damaged copy, and `signoff run --early` on the placed database. It took 23 minutes on a clean checkout of commit `d2c0d50` at 15 cores.
 
-Other targets: `make vectors` regenerates tests/cases/ from model/gen_vectors.py, and `make synth`, `make floorplan` and `make place` run the flow stages in build/flow/. `make signoff` builds the chip from the committed files to GDS and then runs `signoff run signoff/ofdmrx_chip.toml` with every group, mode and corner, followed by the project's own checks on the final netlist, database and stream: scan flush through every chain, BIST, the four-state reset check, the floorplan rules, the keep-out and the current density. It took about 1.6 hours to GDS and 1.8 hours of sign-off at 8 threads on commit `8f96d77`, which is not part of `make ci`.
+Other targets: `make vectors` regenerates tests/cases/ from model/gen_vectors.py, and `make synth`, `make floorplan` and `make place` run the flow stages in build/flow/. `make signoff` builds the chip from the committed files to GDS and then runs `signoff run signoff/ofdmrx_chip.toml` with every group, mode and corner, followed by the project's own checks on the final netlist, database and stream: scan flush through every chain, BIST, the four-state reset check, the floorplan rules, the keep-out, the current density, and the BIST's power against the workload's from a second power analysis (`signoff/ofdmrx_chip_bist.toml`, over the power-on BIST of the same workload run). The first full pass took about 1.6 hours to GDS and 1.8 hours of sign-off at 8 threads on commit `8f96d77`. In the second, the flow took about 2.1 hours to GDS, and sign-off ran in parts beside it (one hour with LVS, DRC 31 minutes without the kit's extra rules). None of it is part of `make ci`, which now also runs the BIST power comparison on its own test inputs.
 
 The RTL is frozen at commit `57f2ea2` (see the specification's section on RTL freeze). Since then, an RTL change needs a reason from a report, a review row or a failing test.
 
