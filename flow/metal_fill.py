@@ -7,22 +7,29 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 DRAWN, PIN, FILL, NOFILL, SLIT = 0, 2, 22, 23, 24
 EDGE_SEAL, TRANS, MEMORY = (39, 0), (26, 0), (25, 0)
 
-# Fill keeps 0.5 um from other metal and other fill, over the 0.42 um of
-# MnFil.b and MnFil.c, and 1 um from TRANS (MnFil.d).
-SPACE = 0.5
+# Fill keeps 0.42 um from other metal and other fill (MnFil.b and MnFil.c),
+# 0.5 um from metal with slanted edges, whose sized edges round to the grid,
+# and 1 um from TRANS (MnFil.d).
+SPACE = 0.42
+SLANT_SPACE = 0.5
 TRANS_SPACE = 1.0
-MIN_SPACE = 0.42
 MIN_WIDTH = 1.0
 
-# Squares and gaps of the fill grid per layer. Metal1 and Metal2 are sparse
-# under the pads and need the denser grid; Metal3 to Metal5 carry the pads'
-# own dense metal, so a lighter grid keeps them under the 60 % global bar.
-GRID = {
-    "Metal1": (4.0, 1.2),
-    "Metal2": (4.0, 1.2),
-    "Metal3": (4.0, 1.8),
-    "Metal4": (4.0, 1.8),
-    "Metal5": (4.0, 1.8),
+# Fill lies in squares on a 5 um grid, with one square
+# size per layer outside and one inside the keep-out zone, which reaches 800 um
+# around the keep-out so that it holds every density window that the keep-out
+# empties by up to a third. Metal1 and Metal2 are sparse under the pads and take
+# large squares; Metal3 to Metal5 carry the pads' own dense metal, so smaller
+# squares keep them under the 60 % global bar. Inside the zone, squares 0.42 um
+# apart on Metal2 to Metal4 lift the routed logic beside the memories over 25 %.
+PITCH = 5.0
+WINDOW = 800.0
+SQUARE = {
+    "Metal1": (4.0, 4.0),
+    "Metal2": (4.0, 4.58),
+    "Metal3": (4.2, 4.58),
+    "Metal4": (3.6, 4.58),
+    "Metal5": (3.6, 4.2),
 }
 
 layout = db.Layout()
@@ -89,6 +96,14 @@ for instance in top.each_inst():
     if marker is not None and not instance.cell.bbox(marker).empty():
         memories.insert(instance.bbox())
 
+# keep-out zone, out to every window that reaches the keep-out
+zone = db.Region()
+for box in blockages.get("Metal1", db.Region()).each():
+    grown = box.bbox().enlarged(um(WINDOW), um(WINDOW)) & die
+    step = um(PITCH)
+    zone.insert(db.Box(grown.left // step * step, grown.bottom // step * step,
+                       -(-grown.right // step) * step, -(-grown.top // step) * step))
+
 # Each tile computes the free area, cuts it along the gaps of the fill grid so
 # that every piece lies in one square, within the 5 um of MnFil.a2, and opens
 # it to MnFil.a1. Sizing squares off the corner where a short slanted edge
@@ -96,24 +111,31 @@ for instance in top.each_inst():
 # with slanted edges, beside the seal ring's corners and the pads' octagons, go.
 # An opened neck may leave two pieces closer than MnFil.b, and both go too.
 SCRIPT = """
-var blocked = (drawn + pins + flow).sized(space) + trans.sized(trans_space) + nofill + slit + obstructed;
+var near = drawn + pins + flow;
+var blocked = near.sized(space) + near.non_rectilinear.sized(slant_space) + trans.sized(trans_space) + nofill + slit + obstructed;
 var free = (_tile & inside) - blocked - cuts;
 var pieces = (free.sized(-half).sized(half) & free).rectilinear;
-var faults = pieces.space_check(min_space).edges + pieces.width_check(min_width).edges;
+var faults = pieces.space_check(space).edges + pieces.width_check(min_width).edges;
 pieces = pieces.not_interacting(faults);
 _output(fill, pieces);
-_output(covered, ((drawn + pins + flow + pieces - slit) & _tile).area)
+_output(covered, ((near + pieces - slit) & _tile).area)
 """
 
-for name, number in METALS.items():
-    square, gap = GRID[name]
-    pitch = um(square + gap)
-    cuts = db.Region()
+
+def grid_gaps(square):
+    pitch = um(PITCH)
+    gaps = db.Region()
     for step in range(die.left // pitch, die.right // pitch + 1):
-        cuts.insert(db.Box(step * pitch + um(square), die.bottom, (step + 1) * pitch, die.top))
+        gaps.insert(db.Box(step * pitch + um(square), die.bottom, (step + 1) * pitch, die.top))
     for step in range(die.bottom // pitch, die.top // pitch + 1):
-        cuts.insert(db.Box(die.left, step * pitch + um(square), die.right, (step + 1) * pitch))
-    obstructed = (blockages.get(name, db.Region()) + keepout).sized(um(SPACE))
+        gaps.insert(db.Box(die.left, step * pitch + um(square), die.right, (step + 1) * pitch))
+    return gaps
+
+
+for name, number in METALS.items():
+    outside, inside_zone = SQUARE[name]
+    cuts = (grid_gaps(outside) - zone) + (grid_gaps(inside_zone) & zone)
+    obstructed = blockages.get(name, db.Region()).sized(um(SPACE))
     if name != "Metal5":
         obstructed += memories
 
@@ -122,17 +144,17 @@ for name, number in METALS.items():
     processor.frame = die.to_dtype(dbu)
     processor.dbu = dbu
     processor.threads = int(threads)
-    processor.tile_size(40 * pitch * dbu, 40 * pitch * dbu)
+    processor.tile_size(40 * PITCH, 40 * PITCH)
     processor.tile_origin(die.left * dbu, die.bottom * dbu)
-    processor.tile_border(2 * SPACE + 2 * MIN_WIDTH, 2 * SPACE + 2 * MIN_WIDTH)
+    processor.tile_border(2 * SLANT_SPACE + 2 * MIN_WIDTH, 2 * SLANT_SPACE + 2 * MIN_WIDTH)
     for variable, layer in (("drawn", DRAWN), ("pins", PIN), ("flow", FILL), ("nofill", NOFILL), ("slit", SLIT)):
         processor.input(variable, source((number, layer)))
     processor.input("trans", source(TRANS))
     processor.input("inside", inside)
     processor.input("cuts", cuts)
     processor.input("obstructed", obstructed)
-    for variable, value in (("space", SPACE), ("trans_space", TRANS_SPACE), ("half", MIN_WIDTH / 2),
-                            ("min_space", MIN_SPACE), ("min_width", MIN_WIDTH)):
+    for variable, value in (("space", SPACE), ("slant_space", SLANT_SPACE), ("trans_space", TRANS_SPACE),
+                            ("half", MIN_WIDTH / 2), ("min_width", MIN_WIDTH)):
         processor.var(variable, um(value))
     pieces = db.Region()
     covered = Total()
