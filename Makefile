@@ -5,7 +5,7 @@ RUNS = workload opt2_low opt1_mix core_reset host_reset bist_packet regs low_snr
 SIM_JOBS ?= 6
 
 .PHONY: picture ci ci-sim ci-flow model-test vectors vectors-check unit function bench mutants acs \
-  reset4 current-density keepout bist-power bist-power-run synth floorplan place check-floorplan check-floorplan-bad early \
+  reset4 current-density keepout bist-power bist-power-run routed-layers-final synth floorplan place check-floorplan check-floorplan-bad early \
   signoff gds $(FINAL_CHECKS)
 
 # the simulation side and the flow side run side by side
@@ -76,7 +76,7 @@ early: check-floorplan
 FINAL = $(RESULTS)/6_final
 SCAN_CHAINS = build/flow/reports/ihp-sg13g2/ofdmrx_chip/base/scan_chains.txt
 SIGNOFF_JOBS ?= 8
-FINAL_CHECKS = scan-flush bist-final reset4-final floorplan-final keepout-final current-density-final bist-power-final
+FINAL_CHECKS = scan-flush bist-final reset4-final floorplan-final routed-layers-final keepout-final current-density-final bist-power-final
 
 gds:
 	$(MAKE) -C flow gds
@@ -100,6 +100,19 @@ reset4-final:
 
 # the outline's utilization is held on the placed design, where the core is sized
 floorplan-final: check-floorplan-bad
+
+# signal and clock wiring stays on Metal1 to Metal5, and only bond pads sit above it
+LAYERS_BAD = build/routed_layers_bad
+routed-layers-final:
+	ROUTED_ODB=$(FINAL).odb openroad -exit -no_init -threads 4 scripts/check_routed_layers.tcl
+	mkdir -p $(LAYERS_BAD)
+	ROUTED_ODB=$(FINAL).odb DAMAGED_ODB=$(LAYERS_BAD)/damaged.odb openroad -exit -no_init -threads 4 tests/cases/routed_layers_bad.tcl
+	if ROUTED_ODB=$(LAYERS_BAD)/damaged.odb openroad -exit -no_init -threads 4 scripts/check_routed_layers.tcl > $(LAYERS_BAD)/check.log; then \
+	  echo "check_routed_layers passed a damaged database"; exit 1; fi
+	grep -q "is routed on TopMetal1" $(LAYERS_BAD)/check.log
+	grep -q "core_clk_i has a special wire on TopMetal2" $(LAYERS_BAD)/check.log
+	grep -q "host_tx_data_o.4. has a pin on TopMetal2 .* not the bond pad of a pad cell" $(LAYERS_BAD)/check.log
+	echo "check_routed_layers refused the damaged database"
 
 keepout-final:
 	$(MAKE) -C tests/keepout final negative GDS=$(FINAL).gds

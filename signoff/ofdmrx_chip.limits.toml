@@ -5,8 +5,11 @@ cells = 64000
 [limits]
 ir_drop_pct = 1.6
 
+# The chip's ports are the kit's bond pads, and the pad cells' own pad pins
+# span Metal2 to TopMetal2, so ports sit on TopMetal2. Signal wiring itself
+# stays on Metal1 to Metal5, which the project's own routed-layer check holds.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -68,3 +71,8 @@ against = "pin"
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 15900
+
+# outline fixed at RTL freeze: 2084 um core at 52 % utilization, 2844 um die
+[[goal]]
+figure = "die_area_um2"
+max = 8088336
