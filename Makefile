@@ -83,7 +83,7 @@ gds:
 
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
