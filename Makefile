@@ -6,13 +6,13 @@ SIM_JOBS ?= 6
 
 .PHONY: picture ci ci-sim ci-flow model-test vectors vectors-check unit function bench mutants acs \
   reset4 current-density keepout bist-power bist-power-run synth floorplan place check-floorplan check-floorplan-bad early \
-  signoff gds $(FINAL_CHECKS)
+  signoff gds $(FINAL_CHECKS) handoff handoff-test handoff-docs
 
 # the simulation side and the flow side run side by side
 ci:
 	$(MAKE) -j2 ci-sim ci-flow
 
-ci-sim: model-test vectors-check unit function acs reset4 current-density keepout bist-power
+ci-sim: model-test vectors-check unit function acs reset4 current-density keepout bist-power handoff-test
 
 ci-flow: check-floorplan check-floorplan-bad early
 
@@ -46,6 +46,9 @@ keepout:
 
 bist-power:
 	$(MAKE) -C tests/bist_power test negative
+
+handoff-test:
+	$(MAKE) -C tests/handoff
 
 # sign-off groups that need only the sources, coverage included since the RTL freeze
 function:
@@ -113,6 +116,17 @@ bist-power-run:
 
 bist-power-final: bist-power-run
 	$(MAKE) -C tests/bist_power check negative
+
+# Views and reports for chip integration, from a finished build and its whole
+# sign-off run, in build/handoff
+handoff:
+	$(MAKE) -C handoff
+
+# the committed pad order and drop maps, from the last make handoff
+handoff-docs:
+	cp build/handoff/pad_order.rst doc/pad_order.rst
+	cp build/handoff/drop_VDD.png runs/drop_VDD.png
+	cp build/handoff/drop_VSS.png runs/drop_VSS.png
 
 # the layout picture in the README, from the final database
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
