@@ -39,7 +39,7 @@ LIBS_fast_1p32V_m40C = $(CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 VIEWS = $(OUT_DIR)/$(TOP).gds $(OUT_DIR)/$(TOP).lef $(OUT_DIR)/$(TOP).v $(OUT_DIR)/$(TOP).pg.v \
   $(foreach corner,$(CORNERS),$(OUT_DIR)/lib/$(TOP)_$(corner).lib $(OUT_DIR)/spef/$(TOP)_$(corner).spef) \
   $(foreach mode,$(MODES),$(OUT_DIR)/sdc/$(mode).sdc)
-REPORTS = $(OUT_DIR)/pad_order.rst $(OUT_DIR)/pad_order.csv $(OUT_DIR)/abstract_check.txt $(OUT_DIR)/ir_report.txt \
+REPORTS = $(OUT_DIR)/pad_order.rst $(OUT_DIR)/pad_order.csv $(OUT_DIR)/abstract_check.txt $(OUT_DIR)/grid.txt $(OUT_DIR)/ir_report.txt \
   $(OUT_DIR)/current_density.txt $(OUT_DIR)/density_report.txt $(foreach net,$(NETS),$(OUT_DIR)/drop_$(net).png)
 
 .PHONY: all
@@ -70,6 +70,12 @@ $(OUT_DIR)/floorplan.tsv: $(ODB) $(HERE)floorplan.tcl
 	HANDOFF_ODB=$(ODB) HANDOFF_FLOORPLAN=$@ $(OPENROAD) $(HERE)floorplan.tcl > $(OUT_DIR)/floorplan.log 2>&1 \
 	  || { tail -5 $(OUT_DIR)/floorplan.log; exit 1; }
 
+# the grid as built, for the specification's derivation
+$(OUT_DIR)/grid.txt: $(ODB) $(HERE)grid.tcl
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$(ODB) HANDOFF_GRID=$@ $(OPENROAD) $(HERE)grid.tcl > $(OUT_DIR)/grid.log 2>&1 \
+	  || { tail -5 $(OUT_DIR)/grid.log; exit 1; }
+
 $(OUT_DIR)/pad_order.rst $(OUT_DIR)/pad_order.csv &: $(ODB) $(HERE)pad_order.tcl
 	@mkdir -p $(OUT_DIR)
 	HANDOFF_ODB=$(ODB) HANDOFF_PAD_RST=$(OUT_DIR)/pad_order.rst HANDOFF_PAD_CSV=$(OUT_DIR)/pad_order.csv \
@@ -99,7 +105,7 @@ $(OUT_DIR)/sdc/%.sdc: $(ROOT)/flow/sdc/%.sdc
 # peak-load IR drop and current density from the sign-off run
 $(OUT_DIR)/ir_report.txt: $(RUN_DIR)/report.json $(foreach net,$(NETS),$(RUN_DIR)/ir/$(net).voltage.csv) \
     $(OUT_DIR)/floorplan.tsv $(OUT_DIR)/pad_order.csv $(HERE)ir_report.py
-	$(PYTHON) $(HERE)ir_report.py $(RUN_DIR) $(OUT_DIR)/floorplan.tsv $(OUT_DIR)/pad_order.csv --nets $(NETS) > $@.new \
+	cd $(ROOT) && $(PYTHON) $(HERE)ir_report.py $(RUN) $(OUT_DIR)/floorplan.tsv $(OUT_DIR)/pad_order.csv --nets $(NETS) > $@.new \
 	  || { cat $@.new; exit 1; }
 	@mv $@.new $@
 

@@ -176,8 +176,10 @@ def regions(plan):
     row_left = min(box[0] for box in east)
     found.append(("behind the east macro row",
                   (row_left - BAND_UM, min(box[1] for box in east), row_left, max(box[3] for box in east)), None))
-    crossings = [("north", "y", row_bottom, (min(box[0] for box in north), max(box[2] for box in north))),
-                 ("east", "x", row_left, (min(box[1] for box in east), max(box[3] for box in east)))]
+    crossings = [("north macro row", "y", row_bottom, (min(box[0] for box in north), max(box[2] for box in north))),
+                 ("east macro row", "x", row_left, (min(box[1] for box in east), max(box[3] for box in east))),
+                 ("keep-out, south edge", "y", keepout[1], (keepout[0], keepout[2])),
+                 ("keep-out, west edge", "x", keepout[0], (keepout[1], keepout[3]))]
     return found, crossings
 
 
@@ -279,7 +281,8 @@ def main():
         out += [f"  terminals inside the keep-out: {inside_keepout}", ""]
 
     # current carried across the macro rows, on each layer that crosses
-    out += ["Current carried across the inner edge of each macro row, summed over the segments that cross it", ""]
+    out += ["Current carried across the inner edge of each macro row and the inner edges of the keep-out, "
+            "summed over the segments that cross it", ""]
     for net, rail in rails.items():
         rows = []
         for row_name, axis, line, span in crossings:
@@ -292,7 +295,7 @@ def main():
                     carried[layer0][0] += 1
                     carried[layer0][1] += current
             for layer, (count, current) in sorted(carried.items()):
-                rows.append([f"{row_name} row", layer, count, f"{current * 1000:.3f}"])
+                rows.append([row_name, layer, count, f"{current * 1000:.3f}"])
         out += table([net, "layer", "segments", "mA"], rows)
         out.append("")
 

@@ -76,6 +76,10 @@ negative: $(BUILD)/bond_pad_off.odb $(BUILD)/no_keepout.odb $(BUILD)/open_metal3
 	  HANDOFF_FLOORPLAN=$(BUILD)/negative/floorplan.tsv $(OPENROAD) $(SCRIPTS)/floorplan.tcl)
 	$(call refuse,floorplan_missing,is missing,HANDOFF_ODB=$(BUILD)/none.odb \
 	  HANDOFF_FLOORPLAN=$(BUILD)/negative/floorplan.tsv $(OPENROAD) $(SCRIPTS)/floorplan.tcl)
+	$(call refuse,grid,VDD has no special wiring,HANDOFF_ODB=$(BUILD)/good.odb \
+	  HANDOFF_GRID=$(BUILD)/negative/grid.txt $(OPENROAD) $(SCRIPTS)/grid.tcl)
+	$(call refuse,grid_missing,is missing,HANDOFF_ODB=$(BUILD)/none.odb \
+	  HANDOFF_GRID=$(BUILD)/negative/grid.txt $(OPENROAD) $(SCRIPTS)/grid.tcl)
 	$(call refuse,views,port mbist_done_o has no pin shape,HANDOFF_ODB=$(BUILD)/no_pin_shape.odb \
 	  HANDOFF_OUT=$(BUILD)/negative $(OPENROAD) $(SCRIPTS)/views.tcl)
 	$(call refuse,views_missing,is missing,HANDOFF_ODB=$(BUILD)/none.odb HANDOFF_OUT=$(BUILD)/negative \
