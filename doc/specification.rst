@@ -445,11 +445,188 @@ Signals route on Metal1 to Metal5, with the router starting at Metal2. TopMetal1
 Power grid
 ----------
 
-The grid has a core ring on TopMetal1 and TopMetal2 fed by the five VDD and five VSS pads, a TopMetal2 and TopMetal1 mesh over the whole core and over the keep-out, Metal1 followpins, and Metal5 straps over each macro's Metal4 supply pins. Over logic, Metal5 carries signals and takes no straps. The cells around the keep-out, where the pads are farthest, are fed by the top-metal mesh where it crosses the north and east macro rows.
+The core grid has a ring on TopMetal1 and TopMetal2 around the core, a mesh of TopMetal1 and TopMetal2 straps over the whole core and over the keep-out, Metal1 rails on the row boundaries, and via stacks from each rail up to the TopMetal1 straps of its net. Each of the five VDD and five VSS pads joins its own ring by straps from the pad's core-side pin. The macros get straps of their own over their Metal4 supply pins. Over logic, Metal5 carries signals and takes no straps. Signals never use TopMetal1 or TopMetal2, so the mesh takes no routing resource.
 
-The peak load is the bench's sustained workload run. The requirement allows 2 % of 1.2 V per rail at 1.25 times that power. Static drop scales with current, so the limit at the workload's own power is 2 % / 1.25 = 1.6 %, or 19.2 mV per rail, which is the specification's ``ir_drop_pct``.
+The peak load is the bench's sustained workload run. The requirement allows 2 % of 1.2 V per rail at 1.25 times that power. Static drop scales with current, so the limit at the workload's own power is 2 % / 1.25 = 1.6 %, or 19.2 mV per rail, which is the specification's ``ir_drop_pct``. The chip is one level, so the whole 2 % belongs to this grid. Every strap and via must also stay under 70 % of the DCCURRENTDENSITY of the technology LEF at 1.25 times the workload's power: Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, Via1 to Via4 0.4 mA per cut, TopVia1 1.4 mA per cut, TopVia2 10 mA per cut, TopMetal1 15 mA/um and TopMetal2 16 mA/um. The project's current-density script applies that limit to the sign-off tool's currents of every segment and via.
 
-Every strap and via must stay under 70 % of the DCCURRENTDENSITY of the technology LEF at 1.25 times the workload power. The binding limits are on the thin layers: Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, Via1 to Via4 0.4 mA per cut, TopVia1 1.4 mA per cut, TopVia2 10 mA per cut, TopMetal1 15 mA/um and TopMetal2 16 mA/um. With a core power near 60 mW, each of the five VDD pads carries about 12.5 mA at 1.25 times the load, which the TopMetal ring carries on a few microns of width. The project's current-density script reads the sign-off tool's per-segment currents and applies the 70 % limit.
+Derivation from the load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the second full pass (commit ``0c4a1fc``): the grid as its final database holds it, and the currents and drops of its sign-off run, as the hand-off reports give them (*Run 10: hand-off views*). The sign-off's IR analysis loads the core rails with 36.33 mW, the workload's 36.51 mW less the pads' own 0.17 mW. At 1.25 times that, each rail carries 1.25 × 36.33 mW / 1.2 V = 37.8 mA.
+
+Five pads share each rail's current, 7.6 mA on average at 1.25 times the load. The three mid-side pads carry most of it, and the two south pairs, which share their side, carry less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad pair at 1.25 times the workload
+     - West
+     - North
+     - East
+     - South, west
+     - South, east
+   * - VDD pad (mA)
+     - 11.2
+     - 9.9
+     - 10.3
+     - 3.0
+     - 3.4
+   * - VSS pad (mA)
+     - 9.5
+     - 9.1
+     - 8.9
+     - 5.9
+     - 4.4
+
+The grid is sized from these currents as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Element
+     - As built
+     - Sized by
+   * - Core ring
+     - TopMetal1 on the west and east sides, TopMetal2 on the south and north sides, 20 um wide, 5 um apart and 5 um outside the core, with 100-cut TopVia2 arrays at the corners.
+     - Current density alone asks for 11.2 mA / (0.7 × 15 mA/um) = 1.1 um. The width is set by resistance instead. 20 um of TopMetal1 has 1.05 mΩ per um (TopMetal2 0.73). If half of the west pad's 11.2 mA ran along the whole 1040 um half side, taken off evenly by the straps on the way, it would drop 3.1 mV, an eighth of the 24 mV allowed. A 5 um ring would take 12 mV.
+   * - Mesh
+     - TopMetal1 vertical and TopMetal2 horizontal straps, 8 um wide at a pitch of 60 um per rail, VDD and VSS 30 um apart, over the core and the keep-out. 34 (VDD) and 35 (VSS) TopMetal2 straps, and 1117 (VDD) and 1169 (VSS) 16-cut TopVia2 arrays where they cross.
+     - The mesh is a sheet of 0.109 Ω/sq in x and 0.158 Ω/sq in y per rail. A uniformly loaded square sheet fed at its edges drops 0.074 × R\ :sub:`sheet` × I at its centre, 0.074 × 0.13 Ω/sq × 37.8 mA = 0.37 mV. The pitch also sets the distance from any point of a Metal1 rail to its next via stack, 30 um at most.
+   * - Metal1 rails
+     - 0.44 um on every row boundary, 7.56 um apart per rail, ending on the TopMetal1 ring.
+     - The cells' own rails. Between two stacks a rail carries the cells of at most 30 um of row on each side, and it is the layer nearest its limit (below).
+   * - Via stacks, Metal1 to TopMetal1
+     - One wherever a rail crosses a TopMetal1 strap of its net: 19 cuts on each of Via1 to Via4 and 9 on TopVia1. 6245 on VDD and 6057 on VSS, and 220 more per rail of 49 cuts where the rails meet the ring.
+     - 37.8 mA over about 6,200 stacks is 6.1 uA per stack, 0.3 uA per Via1 cut against 0.28 mA allowed. The cut counts follow from the strap and rail widths, not from the current.
+   * - Straps over the macros
+     - Upright macros: Metal5, 3 um wide at a pitch of 20 um per rail (50 per rail), with 36 to 54-cut Via4 arrays onto the Metal4 pins and 8 and 27-cut TopVia1 arrays up to the mesh. Turned macros, whose Metal4 pins run in Metal5's direction: TopMetal1, 4 um wide at a pitch of 20 um per rail (24 per rail), dropped onto the Metal4 pins.
+     - Every Metal4 supply pin is crossed at least once every 20 um, so a macro's current (0.7 mW in all at the workload, 14.6 mW during the BIST) never runs far on its own pins.
+
+Result and margins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop at the workload
+     - At 1.25 times
+     - Margin to 2 %
+     - Worst point
+   * - VDD
+     - 1.52 mV (0.127 %)
+     - 1.90 mV (0.159 %)
+     - 12.6 times
+     - ``clkbuf_5_2_0_core_clk`` at (877.7, 877.5)
+   * - VSS
+     - 1.73 mV (0.144 %)
+     - 2.16 mV (0.180 %)
+     - 11.1 times
+     - ``hold50716`` at (896.8, 880.9)
+
+Both worst points lie between the two FFT delay lines in the southwest interior, where the load is densest, about 600 um from the nearest feed points. The estimates above (3.1 mV in the ring and 0.37 mV in the mesh) bound the measured drop from above.
+
+Current density at 1.25 times the workload, as a share of each layer's DCCURRENTDENSITY (the limit is 70 %):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD
+     - VSS
+     - Worst element
+   * - Metal1 rail
+     - 26.1 %
+     - 20.4 %
+     - 0.0917 mA on 0.44 um at (729.2, 877.0) in the row of the worst drop (VDD), and 0.0719 mA at (1949.3, 1871.1) just south of the keep-out (VSS)
+   * - Via1 to Via4
+     - 2.4 %
+     - 2.8 %
+     - Via1 of a 19-cut stack
+   * - Metal2 to Metal4
+     - 2.0 %
+     - 2.5 %
+     - the stacks' landing pads and the macros' Metal4 pins
+   * - Metal5 macro straps
+     - 1.7 %
+     - 1.6 %
+     - 3 um strap over an FFT delay line (VDD) and a channel memory (VSS)
+   * - TopVia1
+     - 0.9 %
+     - 1.1 %
+     - 9-cut stack top
+   * - TopMetal1
+     - 1.7 %
+     - 2.5 %
+     - ring beside the west VDD pad, and the north VSS pad's strap
+   * - TopVia2
+     - 1.4 %
+     - 1.8 %
+     - pad strap arrays
+   * - TopMetal2
+     - 1.8 %
+     - 2.5 %
+     - the east VDD pad's strap and the west VSS pad's strap
+
+The margin to the 70 % limit is 2.7 times on the Metal1 rails and 25 times or more everywhere else. Only the Metal1 rails beside busy cells come near their limit, so a denser mesh would not help them: a rail's current is set by the cells that it feeds between two stacks.
+
+Requirement 7's risk
+~~~~~~~~~~~~~~~~~~~~
+
+The macros block Metal1 to Metal4, so the cells south of the north macro row, west of the east macro row and around the keep-out cannot be fed through the rails from the pads beyond them. They are fed from above. The TopMetal1 straps carry the north pads' current southward over the north row, the TopMetal2 straps carry the east pads' current westward over the east row, and the mesh over the keep-out carries current from the northeast corner of the ring into the cells south and west of it. Each cell then draws from the via stack under the nearest TopMetal1 strap of its net, as everywhere else in the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Current carried across, at the workload
+     - Layer
+     - VDD
+     - VSS
+   * - Inner edge of the north macro row
+     - TopMetal1
+     - 7.20 mA
+     - 6.29 mA
+   * - Inner edge of the east macro row
+     - TopMetal2
+     - 7.31 mA
+     - 7.07 mA
+   * - South edge of the keep-out
+     - TopMetal1
+     - 1.67 mA
+     - 1.51 mA
+   * - West edge of the keep-out
+     - TopMetal2
+     - 0.53 mA
+     - 0.94 mA
+
+The regions are the 200 um logic bands in front of each macro row and the band of 200 um around the keep-out's west and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst drop at the workload
+     - Load
+     - VDD
+     - VSS
+   * - Around the keep-out
+     - 1.08 mA
+     - 1.14 mV
+     - 1.34 mV
+   * - Behind the north macro row
+     - 0.62 mA
+     - 0.90 mV
+     - 1.15 mV
+   * - Behind the east macro row
+     - 0.85 mA
+     - 1.11 mV
+     - 1.37 mV
+   * - Whole core
+     - 30.3 mA
+     - 1.52 mV
+     - 1.73 mV
+
+The drop around the keep-out and behind the macro rows is 60 to 80 % of the whole core's worst. Some of the worst current fractions do lie there: the VSS rail just south of the keep-out (20.4 %, the worst VSS element of the core) and the Metal4 pins and Metal5 straps of the north row's channel memories (2.1 % at most). Each stays far below the 70 % limit, so the risk does not bind at this load. The drop maps of *Run 10: hand-off views* show the drop rising toward the southwest interior, not toward the keep-out.
 
 Clock tree
 ----------

@@ -136,3 +136,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - 2 density rules (one window), 2 antenna nets
      - 1.722
      - r09_second_pass.rst
+   * - hand-off views
+     - ``0c4a1fc`` database
+     - ``make handoff``, 22 files, abstract check passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r10_handoff.rst

@@ -22,7 +22,7 @@ The picture is the final database of the second full pass (run record runs/r09_s
 | Slew and capacitance | Liberty's and the SDC's limits | 327 slew and 90 capacitance pins over at slow (open) | second full pass, `0c4a1fc` |
 | Clock-pin slew | at most 150 ps | 972.5 ps at typical, 212 pins (open) | second full pass, `0c4a1fc` |
 | Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | 0.13 % VDD, 0.14 % VSS | second full pass, `0c4a1fc` |
-| Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 26.1 % of that allowance, on a Metal1 rail | second full pass, `0c4a1fc` |
+| Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 26.1 % of DCCURRENTDENSITY (37.3 % of the allowance), on a Metal1 rail | second full pass, `0c4a1fc` |
 | Workload power | recorded | 36.5 mW, sustained decoding after the power-on BIST | second full pass, `0c4a1fc` |
 | BIST power | below the workload's | 39.9 mW, above it (open) | second full pass, `0c4a1fc` |
 | DRC and LVS of the final GDS | clean | DRC fails one Metal2 and Metal3 density window over the keep-out; LVS clean; antenna 2 nets (open) | second full pass, `0c4a1fc` |
@@ -47,6 +47,8 @@ It runs two sides in parallel. The simulation side runs the model's tests, regen
 
 Other targets: `make vectors` regenerates tests/cases/ from model/gen_vectors.py, and `make synth`, `make floorplan` and `make place` run the flow stages in build/flow/. `make signoff` builds the chip from the committed files to GDS and then runs `signoff run signoff/ofdmrx_chip.toml` with every group, mode and corner, followed by the project's own checks on the final netlist, database and stream: scan flush through every chain, BIST, the four-state reset check, the floorplan rules, the keep-out, the current density, and the BIST's power against the workload's from a second power analysis (`signoff/ofdmrx_chip_bist.toml`, over the power-on BIST of the same workload run). The first full pass took about 1.6 hours to GDS and 1.8 hours of sign-off at 8 threads on commit `8f96d77`. In the second, the flow took about 2.1 hours to GDS, and sign-off ran in parts beside it (one hour with LVS, DRC 31 minutes without the kit's extra rules). None of it is part of `make ci`, which now also runs the BIST power comparison on its own test inputs.
 
+`make handoff` writes the views for chip integration from a finished build and its whole sign-off run to build/handoff: the stream, a LEF abstract with the bond pads as pins, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins, SPEF per corner, the constraints of each mode, the pad order, and the peak-load IR and current-density reports with a drop map per rail. It takes about 3 minutes at 3 threads, and `make handoff-test`, part of `make ci`, shows each of its generators refusing a bad input. The integration notes in doc/ (*Integration*) describe the die for the team that packages it, and `make handoff-docs` copies the pad order and drop maps into doc/ and runs/.
+
 The RTL is frozen at commit `57f2ea2` (see the specification's section on RTL freeze). Since then, an RTL change needs a reason from a report, a review row or a failing test.
 
 build/ should be a link to a folder outside the checkout, so that a clean checkout starts with no results.
@@ -61,6 +63,7 @@ build/ should be a link to a folder outside the checkout, so that a clean checko
 | tests/ | bench vectors (cases/), unit benches, the ACS_UNITS test and the project's own checks |
 | flow/ | constraints by mode and the flow scripts |
 | scripts/ | floorplan and scan check, current density, layout picture |
+| handoff/ | the hand-off views' scripts and their Makefile |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface and design review |
-| runs/ | run table, run records and the layout picture |
+| doc/ | specification, interface, design review, integration notes and pad order |
+| runs/ | run table, run records, the layout picture and the drop maps |
