@@ -1,10 +1,5 @@
-"""Draw one rail's static drop over the core as a PNG, from a sign-off run's
-ir/NET.voltage.csv, with the macros, the keep-out and the feed points marked.
-
-The colour runs from dark blue at no drop to red at the rail's worst drop.
-Each tile of 10 um shows the worst terminal of the core inside it, and tiles
-without one (macros, the keep-out, the ring) stay light grey.
-"""
+"""Draw one rail's static drop over the core as a PNG, with the macros, the
+keep-out and the feed points marked."""
 
 import argparse
 import math
@@ -17,6 +12,8 @@ import numpy
 
 from ir_report import Failure, VOLTAGE_HEADER, read_csv, read_floorplan, read_log, read_setup, voltage_row
 
+# Each tile shows its worst terminal, from dark blue at no drop to red at the
+# rail's worst. Tiles without a terminal (macros, the keep-out) stay grey.
 TILE_UM = 10.0
 ZOOM = 2
 MARGIN_UM = 20.0

@@ -1,5 +1,3 @@
-# Die, core, keep-out and macros of the final database in um, one object
-# a line, for the IR report and the drop maps.
 foreach name {HANDOFF_ODB HANDOFF_FLOORPLAN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "floorplan: $name is not set"
@@ -17,6 +15,7 @@ proc microns {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]
 }
 
+# one object a line, in um
 set lines [list "dbu\t$dbu"]
 lappend lines [join [concat die [microns [$block getDieArea]]] \t]
 lappend lines [join [concat core [microns [$block getCoreArea]]] \t]

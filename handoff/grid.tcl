@@ -1,5 +1,3 @@
-# The core grid as built: wires of each supply net by layer, kind and width,
-# with the pitch of the straps, and via arrays by layer pair and cut count.
 foreach name {HANDOFF_ODB HANDOFF_GRID} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "grid: $name is not set"
@@ -12,6 +10,7 @@ read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# wires by layer, kind and width, via arrays by layer pair and cut count
 set lines [list [join {net kind layer shape direction size count pitch_um} \t]]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

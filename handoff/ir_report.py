@@ -1,9 +1,4 @@
-"""Peak-load static IR drop of each core rail, from a sign-off run's IR analysis.
-
-Reads ir/NET.voltage.csv, ir/NET.current.csv, ir/NET.tcl and ir/NET.log of the
-run, its report.json, the floorplan that handoff/floorplan.tcl writes and the
-pad order that handoff/pad_order.tcl writes.
-"""
+"""Peak-load static IR drop of each core rail, from a sign-off run's IR analysis."""
 
 import argparse
 import collections

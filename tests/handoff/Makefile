@@ -4,6 +4,8 @@ BUILD := $(ROOT)/build/handoff_test
 CASES := $(ROOT)/tests/cases/handoff
 SCRIPTS := $(ROOT)/handoff
 PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 OPENROAD := openroad -exit -no_init -threads 1
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
@@ -117,4 +119,6 @@ negative: $(BUILD)/bond_pad_off.odb $(BUILD)/no_keepout.odb $(BUILD)/open_metal3
 	  $(BUILD)/negative/run $(CASES)/floorplan.tsv VDD $(BUILD)/negative/drop.png)
 	$(call refuse,drop_map_missing,is missing,$(PYTHON) $(SCRIPTS)/drop_map.py \
 	  $(CASES)/run $(CASES)/floorplan.tsv VDDX $(BUILD)/negative/drop.png)
+	$(call refuse,handoff_missing,HANDOFF FAIL: .*no_results/6_final.* is missing,$(MAKE) --no-print-directory -C $(SCRIPTS) \
+	  RESULTS=$(BUILD)/negative/no_results RUN=$(CASES)/run OUT=$(BUILD)/negative/out)
 	@echo "every hand-off generator refused its bad inputs"
