@@ -445,7 +445,7 @@ Signals route on Metal1 to Metal5, with the router starting at Metal2. TopMetal1
 Power grid
 ----------
 
-The core grid has a ring on TopMetal1 and TopMetal2 around the core, a mesh of TopMetal1 and TopMetal2 straps over the whole core and over the keep-out, Metal1 rails on the row boundaries, and via stacks from each rail up to the TopMetal1 straps of its net. Each of the five VDD and five VSS pads joins its own ring by straps from the pad's core-side pin. The macros get straps of their own over their Metal4 supply pins. Over logic, Metal5 carries signals and takes no straps. Signals never use TopMetal1 or TopMetal2, so the mesh takes no routing resource.
+The core grid has a ring on TopMetal1 and TopMetal2 around the core, a mesh of TopMetal1 and TopMetal2 straps over the whole core and over the keep-out, Metal1 rails on the row boundaries, and via stacks from each rail up to the TopMetal1 straps of its net. Each of the five VDD and five VSS pads joins its own ring by straps from the pad's core-side pin. The macros get straps of their own over their Metal4 supply pins. Over logic, Metal5 carries signals and takes no straps. Inside the core no signal uses TopMetal1 or TopMetal2, so the mesh takes no routing resource.
 
 The peak load is the bench's sustained workload run. The requirement allows 2 % of 1.2 V per rail at 1.25 times that power. Static drop scales with current, so the limit at the workload's own power is 2 % / 1.25 = 1.6 %, or 19.2 mV per rail, which is the specification's ``ir_drop_pct``. The chip is one level, so the whole 2 % belongs to this grid. Every strap and via must also stay under 70 % of the DCCURRENTDENSITY of the technology LEF at 1.25 times the workload's power: Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, Via1 to Via4 0.4 mA per cut, TopVia1 1.4 mA per cut, TopVia2 10 mA per cut, TopMetal1 15 mA/um and TopMetal2 16 mA/um. The project's current-density script applies that limit to the sign-off tool's currents of every segment and via.
 
