@@ -62,7 +62,7 @@ class Total(db.TileOutputReceiver):
         self.value += area
 
 
-# die and routing blockages of the DEF, the keep-out among them
+# die and routing blockages of the DEF
 with open(def_file) as text:
     definition = text.read()
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", definition, re.M)[1])
@@ -98,7 +98,7 @@ for instance in top.each_inst():
 
 # keep-out zone, out to every window that reaches the keep-out
 zone = db.Region()
-for box in blockages.get("Metal1", db.Region()).each():
+for box in keepout.each():
     grown = box.bbox().enlarged(um(WINDOW), um(WINDOW)) & die
     step = um(PITCH)
     zone.insert(db.Box(grown.left // step * step, grown.bottom // step * step,
@@ -135,7 +135,7 @@ def grid_gaps(square):
 for name, number in METALS.items():
     outside, inside_zone = SQUARE[name]
     cuts = (grid_gaps(outside) - zone) + (grid_gaps(inside_zone) & zone)
-    obstructed = blockages.get(name, db.Region()).sized(um(SPACE))
+    obstructed = (blockages.get(name, db.Region()) + keepout).sized(um(SPACE))
     if name != "Metal5":
         obstructed += memories
 
