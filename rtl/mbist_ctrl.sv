@@ -13,7 +13,8 @@ module mbist_ctrl (
   output logic         bist_wen,
   output logic         bist_ren,
   output logic [7:0]   bist_addr,
-  output logic         bist_data,
+  output logic [3:0]   bist_data,
+  output logic [1:0]   bist_b_data,
   input  logic [127:0] smp_dout,
   input  logic [127:0] chn_dout,
   input  logic [63:0]  dly_a_dout,
@@ -68,6 +69,7 @@ module mbist_ctrl (
   logic [11:0] read_stage2;
   logic [1:0]  read_b_stage1;
   logic [1:0]  read_b_stage2;
+  logic        expect_data;
   logic        expect_stage1;
   logic        expect_stage2;
 
@@ -190,7 +192,7 @@ module mbist_ctrl (
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_addr <= '0;
-      bist_data <= 1'b0;
+      expect_data <= 1'b0;
     end else begin
       bist_en <= group_enabled ? group_macros : 12'h000;
       bist_men <= ((op_read || op_write) && !port_b) ? group_macros : 12'h000;
@@ -198,7 +200,25 @@ module mbist_ctrl (
       bist_wen <= op_write;
       bist_ren <= op_read;
       bist_addr <= (element == 3'd3 || element == 3'd4) ? ~address : address;
-      bist_data <= op_data;
+      expect_data <= op_data;
+    end
+  end
+
+  // Write data is held per group and port and changes only with that port's
+  // writes, so that reads and idle macros leave their data pins still.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_data <= '0;
+      bist_b_data <= '0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        if (op_write && !port_b && group == 2'(g))
+          bist_data[g] <= op_data;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (op_write && port_b && group == 2'(k + 2))
+          bist_b_data[k] <= op_data;
+      end
     end
   end
 
@@ -216,7 +236,7 @@ module mbist_ctrl (
       read_stage2 <= read_stage1;
       read_b_stage1 <= bist_ren ? bist_b_men : 2'b00;
       read_b_stage2 <= read_b_stage1;
-      expect_stage1 <= bist_data;
+      expect_stage1 <= expect_data;
       expect_stage2 <= expect_stage1;
     end
   end

@@ -101,7 +101,8 @@ module ofdmrx_core #(
   logic        bist_wen;
   logic        bist_ren;
   logic [7:0]  bist_addr;
-  logic        bist_data;
+  logic [3:0]  bist_data;
+  logic [1:0]  bist_b_data;
 
   logic        smp0_men;
   logic        smp0_wen;
@@ -410,7 +411,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data[0]}})
   );
 
   sram_1p_256x32 u_smp_mem1 (
@@ -428,7 +429,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data[0]}})
   );
 
   sram_1p_256x32 u_smp_mem2 (
@@ -446,7 +447,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data[0]}})
   );
 
   sram_1p_256x32 u_smp_mem3 (
@@ -464,7 +465,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data[1]}})
   );
 
   sram_1p_256x32 u_chn_mem0 (
@@ -482,7 +483,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data[1]}})
   );
 
   sram_1p_256x32 u_chn_mem1 (
@@ -500,7 +501,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data[1]}})
   );
 
   sram_1p_256x32 u_chn_mem2 (
@@ -518,7 +519,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data[2]}})
   );
 
   sram_1p_256x32 u_chn_mem3 (
@@ -536,7 +537,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data[2]}})
   );
 
   sram_2p_256x32 u_fft_dly0 (
@@ -553,7 +554,7 @@ module ofdmrx_core #(
     .a_bist_wen(bist_wen),
     .a_bist_ren(bist_ren),
     .a_bist_addr(bist_addr),
-    .a_bist_din({32{bist_data}}),
+    .a_bist_din({32{bist_data[2]}}),
     .b_men(d0b_men),
     .b_ren(d0b_ren),
     .b_addr(d0b_addr),
@@ -563,7 +564,7 @@ module ofdmrx_core #(
     .b_bist_wen(bist_wen),
     .b_bist_ren(bist_ren),
     .b_bist_addr(bist_addr),
-    .b_bist_din({32{bist_data}})
+    .b_bist_din({32{bist_b_data[0]}})
   );
 
   sram_2p_256x32 u_fft_dly1 (
@@ -580,7 +581,7 @@ module ofdmrx_core #(
     .a_bist_wen(bist_wen),
     .a_bist_ren(bist_ren),
     .a_bist_addr(bist_addr),
-    .a_bist_din({32{bist_data}}),
+    .a_bist_din({32{bist_data[3]}}),
     .b_men(d1b_men),
     .b_ren(d1b_ren),
     .b_addr(d1b_addr),
@@ -590,7 +591,7 @@ module ofdmrx_core #(
     .b_bist_wen(bist_wen),
     .b_bist_ren(bist_ren),
     .b_bist_addr(bist_addr),
-    .b_bist_din({32{bist_data}})
+    .b_bist_din({32{bist_b_data[1]}})
   );
 
   sram_1p_256x64 u_surv0 (
@@ -608,7 +609,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data[3]}})
   );
 
   sram_1p_256x64 u_surv1 (
@@ -626,7 +627,7 @@ module ofdmrx_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data[3]}})
   );
 
   mbist_ctrl u_mbist_ctrl (
@@ -645,6 +646,7 @@ module ofdmrx_core #(
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
     .bist_data(bist_data),
+    .bist_b_data(bist_b_data),
     .smp_dout({smp3_dout, smp2_dout, smp1_dout, smp0_dout}),
     .chn_dout({chn3_dout, chn2_dout, chn1_dout, chn0_dout}),
     .dly_a_dout({d1a_dout, d0a_dout}),

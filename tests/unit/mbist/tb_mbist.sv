@@ -18,7 +18,8 @@ module tb_mbist;
   logic         bist_wen;
   logic         bist_ren;
   logic [7:0]   bist_addr;
-  logic         bist_data;
+  logic [3:0]   bist_data;
+  logic [1:0]   bist_b_data;
   logic [127:0] smp_dout;
   logic [127:0] chn_dout;
   logic [63:0]  dly_a_dout;
@@ -83,6 +84,7 @@ module tb_mbist;
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
     .bist_data(bist_data),
+    .bist_b_data(bist_b_data),
     .smp_dout(smp_dout),
     .chn_dout(chn_dout),
     .dly_a_dout(dly_a_dout),
@@ -103,90 +105,90 @@ module tb_mbist;
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(smp_men), .wen(smp_wen), .ren(smp_ren), .addr(smp_addr), .din(smp_din), .dout(smp_dout[31:0]),
     .bist_en(bist_en[0]), .bist_men(bist_men[0]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({32{bist_data}})
+    .bist_addr(bist_addr), .bist_din({32{bist_data[0]}})
   );
 
   sram_1p_256x32 u_smp_mem1 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'h00), .din(32'h0), .dout(smp_dout[63:32]),
     .bist_en(bist_en[1]), .bist_men(bist_men[1]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({32{bist_data}})
+    .bist_addr(bist_addr), .bist_din({32{bist_data[0]}})
   );
 
   sram_1p_256x32 u_smp_mem2 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'h00), .din(32'h0), .dout(smp_dout[95:64]),
     .bist_en(bist_en[2]), .bist_men(bist_men[2]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({32{bist_data}})
+    .bist_addr(bist_addr), .bist_din({32{bist_data[0]}})
   );
 
   sram_1p_256x32 u_smp_mem3 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'h00), .din(32'h0), .dout(smp_dout[127:96]),
     .bist_en(bist_en[3]), .bist_men(bist_men[3]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({32{bist_data}})
+    .bist_addr(bist_addr), .bist_din({32{bist_data[1]}})
   );
 
   sram_1p_256x32 u_chn_mem0 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'h00), .din(32'h0), .dout(chn_dout[31:0]),
     .bist_en(bist_en[4]), .bist_men(bist_men[4]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({32{bist_data}})
+    .bist_addr(bist_addr), .bist_din({32{bist_data[1]}})
   );
 
   sram_1p_256x32 u_chn_mem1 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'h00), .din(32'h0), .dout(chn_dout[63:32]),
     .bist_en(bist_en[5]), .bist_men(bist_men[5]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({32{bist_data}})
+    .bist_addr(bist_addr), .bist_din({32{bist_data[1]}})
   );
 
   sram_1p_256x32 u_chn_mem2 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'h00), .din(32'h0), .dout(chn_dout[95:64]),
     .bist_en(bist_en[6]), .bist_men(bist_men[6]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({32{bist_data}})
+    .bist_addr(bist_addr), .bist_din({32{bist_data[2]}})
   );
 
   sram_1p_256x32 u_chn_mem3 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'h00), .din(32'h0), .dout(chn_dout[127:96]),
     .bist_en(bist_en[7]), .bist_men(bist_men[7]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({32{bist_data}})
+    .bist_addr(bist_addr), .bist_din({32{bist_data[2]}})
   );
 
   sram_2p_256x32 u_fft_dly0 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .a_men(dly_a_men), .a_wen(dly_a_wen), .a_addr(dly_a_addr), .a_din(dly_a_din), .a_dout(dly_a_dout[31:0]),
     .a_bist_en(bist_en[8]), .a_bist_men(bist_men[8]), .a_bist_wen(bist_wen), .a_bist_ren(bist_ren),
-    .a_bist_addr(bist_addr), .a_bist_din({32{bist_data}}),
+    .a_bist_addr(bist_addr), .a_bist_din({32{bist_data[2]}}),
     .b_men(dly_b_men), .b_ren(dly_b_ren), .b_addr(dly_b_addr), .b_dout(dly_b_dout[31:0]),
     .b_bist_en(bist_en[8]), .b_bist_men(bist_b_men[0]), .b_bist_wen(bist_wen), .b_bist_ren(bist_ren),
-    .b_bist_addr(bist_addr), .b_bist_din({32{bist_data}})
+    .b_bist_addr(bist_addr), .b_bist_din({32{bist_b_data[0]}})
   );
 
   sram_2p_256x32 u_fft_dly1 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .a_men(1'b0), .a_wen(1'b0), .a_addr(8'h00), .a_din(32'h0), .a_dout(dly_a_dout[63:32]),
     .a_bist_en(bist_en[9]), .a_bist_men(bist_men[9]), .a_bist_wen(bist_wen), .a_bist_ren(bist_ren),
-    .a_bist_addr(bist_addr), .a_bist_din({32{bist_data}}),
+    .a_bist_addr(bist_addr), .a_bist_din({32{bist_data[3]}}),
     .b_men(1'b0), .b_ren(1'b0), .b_addr(8'h00), .b_dout(dly_b_dout[63:32]),
     .b_bist_en(bist_en[9]), .b_bist_men(bist_b_men[1]), .b_bist_wen(bist_wen), .b_bist_ren(bist_ren),
-    .b_bist_addr(bist_addr), .b_bist_din({32{bist_data}})
+    .b_bist_addr(bist_addr), .b_bist_din({32{bist_b_data[1]}})
   );
 
   sram_1p_256x64 u_surv0 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(surv_men), .wen(surv_wen), .ren(surv_ren), .addr(surv_addr), .din(surv_din), .dout(surv_dout[63:0]),
     .bist_en(bist_en[10]), .bist_men(bist_men[10]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({64{bist_data}})
+    .bist_addr(bist_addr), .bist_din({64{bist_data[3]}})
   );
 
   sram_1p_256x64 u_surv1 (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'h00), .din(64'h0), .dout(surv_dout[127:64]),
     .bist_en(bist_en[11]), .bist_men(bist_men[11]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din({64{bist_data}})
+    .bist_addr(bist_addr), .bist_din({64{bist_data[3]}})
   );
 
   // pass scheduler stand-in: acknowledges a few cycles after the request
@@ -264,6 +266,35 @@ module tb_mbist;
       if ($countones(bist_en) > 3 || $countones({bist_b_men, bist_men}) > 3) begin
         $display("ERROR cycle %0d: more than three macros under test", cycle);
         errors++;
+      end
+    end
+  end
+
+  // write data moves only with a write of its own port
+  logic [13:0] port_data;
+  logic [13:0] port_data_history;
+  logic [13:0] port_writes;
+  int          data_moves = 0;
+
+  always_comb begin
+    for (int p = 0; p < 12; p++)
+      port_data[p] = bist_data[p / 3];
+    port_data[13:12] = bist_b_data;
+  end
+
+  assign port_writes = bist_wen ? {bist_b_men, bist_men} : 14'h0000;
+
+  always @(posedge clk) begin
+    port_data_history <= port_data;
+    if (rst_n && cycle > 4) begin
+      for (int p = 0; p < 14; p++) begin
+        if (port_data[p] != port_data_history[p]) begin
+          data_moves++;
+          if (!port_writes[p]) begin
+            $display("ERROR cycle %0d: write data of port %0d moved without a write", cycle, p);
+            errors++;
+          end
+        end
       end
     end
   end
@@ -495,6 +526,7 @@ module tb_mbist;
     for (int g = 0; g < 4; g++)
       $display("group %0d: BIST_EN high for %0d cycles", g, group_cycles[g]);
     $display("power-on BIST: %0d cycles from reset release to done", total_cycles);
+    $display("power-on BIST: write data moved %0d times over 14 ports", data_moves);
 
     // functional access after the BIST
     check_functional();
