@@ -70,8 +70,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-12
      - All twelve macros under March C- at once draw about 69.5 mW, several times the macro power of the sustained run that sizes the grid.
      - medium
-     - The BIST runs the macros in four groups of three.
-     - Power of a BIST run beside the workload's, from the same power analysis (not yet run).
+     - The BIST runs the macros in four groups of three. Its write data is held per group and port, so that reads and idle macros leave their data pins still.
+     - Sign-off power of the power-on BIST window beside the sustained workload's, from one workload run (``make bist-power-final``). The second full pass measured 39.93 against 36.51 mW, a miss. Holding the write data lowers the BIST by 6.0 mW at placement (run record *Run 11: BIST power*), to an estimated 33.9 mW routed. The routed figure is not yet measured.
    * - DR-13
      - SRAM inputs need up to 0.85 ns of hold at the slow corner against about 0.36 ns from a launching flip-flop, which would take 770 to 1,500 delay cells.
      - low

@@ -417,7 +417,18 @@ The RTL is frozen at commit ``57f2ea2``. Placed with scan and the placement repa
    * - Die area
      - 8.09 mm\ :sup:`2`
 
-From the freeze on, CI runs the coverage check with the bench, and an RTL change needs a reason from a report, a review row or a failing test.
+From the freeze on, CI runs the coverage check with the bench, and an RTL change needs a reason from a report, a review row or a failing test. The changes since the freeze are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``e6d0b72``
+     - ``mbist_ctrl`` holds the BIST write data in one register per group and one per port B of the two-port macros, each loaded only by a write of its own group and port. Before, one register drove the data pins of all twelve macros and changed in nearly every march cycle. The BIST's accesses, signatures, pass flags and length are unchanged.
+     - The sign-off power report of the second full pass put the power-on BIST at 39.93 mW against 36.51 mW for the sustained workload, which misses review row DR-12. Its macro data pins took 5.56 mW of that. The change lowers the BIST by 6.0 mW at placement (run record *Run 11: BIST power*).
 
 The keep-out is a square at the northeast corner of the core, a quarter of the core width on a side. It is reserved for the process monitor and trim fuses that the product line places on every die, and takes no cells, no macros and no wiring below TopMetal1.
 

@@ -136,3 +136,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - 2 density rules (one window), 2 antenna nets
      - 1.722
      - r09_second_pass.rst
+   * - BIST power at placement
+     - ``e6d0b72``, against ``eab53d4``
+     - placement of both netlists, sign-off power refused the placed databases
+     - -0.17
+     - -0.50
+     - \-
+     - 0.100
+     - \-
+     - 1.494
+     - r11_bist_power.rst
