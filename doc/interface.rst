@@ -176,7 +176,35 @@ The chip sends a byte in every host clock cycle in which ``host_tx_valid_o`` is 
      - ``0x70``
      - pass flags [11:8], pass flags [7:0], then twelve 32-bit signatures, each most significant byte first, in macro order
 
-Data bits are packed first bit first, starting at bit 0 of the first data byte. Unused bits of the last byte are 0. The bit count of a symbol data packet equals the number of data bits per symbol of the frame's MCS, except in the last symbol of a frame, which carries only the remaining PSDU bits. Tail and pad bits are never sent. Data bits are descrambled.
+Data bits are packed first bit first, starting at bit 0 of the first data byte. Unused bits of the last byte are 0. Tail and pad bits are never sent. Data bits are descrambled.
+
+Every payload symbol gives one data packet, in symbol order. A decoded bit is sent only once at least W later trellis steps have been decided, where W is 36 at rate 1/2 and 54 at rate 3/4, so the bits of a packet are the PSDU bits that became final with its symbol. The packets of a frame carry the PSDU in order and without gaps. With D data bits per symbol, the packet of payload symbol n carries max(0, (n + 1)D − W) − max(0, nD − W) bits, and the last symbol data packet carries every PSDU bit not yet sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - W
+     - Bit counts of the packets before the last
+     - Last packet
+   * - 48 to 288
+     - 36 or 54
+     - D − W, then D
+     - up to W + D − 6
+   * - 24
+     - 36
+     - 0, 12, then 24
+     - up to 54
+   * - 12
+     - 36
+     - 0, 0, 0, then 12
+     - up to 42
+   * - 6
+     - 36
+     - six packets of 0, then 6
+     - up to 36
+
+A packet with a bit count of 0 has four bytes. The largest packet is a last symbol data packet at option 1 MCS6 with 336 bits, 46 bytes in all. A bit therefore reaches the host with the packet of the symbol that holds its W-th later trellis step, which is the next symbol for the last W bits of a symbol when D ≥ W and up to six symbols later at option 2 MCS0. Each packet still follows the end of its own symbol within the specification's ``symbol_cycles`` bound.
 
 The BIST report lists the macros in this order, which is also the bit order of the pass flags: ``u_smp_mem0`` to ``u_smp_mem3`` (bits 0 to 3), ``u_chn_mem0`` to ``u_chn_mem3`` (4 to 7), ``u_fft_dly0``, ``u_fft_dly1`` (8, 9), ``u_surv0``, ``u_surv1`` (10, 11).
 
@@ -312,6 +340,6 @@ Conflicts and ordering
    * - Receive FIFO full
      - ``host_rx_ready_o`` is low. A packet sent anyway is dropped.
    * - Transmit FIFO full
-     - The core waits. Decoding continues until the output buffer of a channel is full, and then that channel's next pass 3 waits.
+     - The core waits. Decoding continues, and a channel's next symbol starts its first pass only once the channel's previous packet has been read out of the channel memory.
    * - Host reset while a BIST report is being sent
      - The report is cut and sent again whole after the reset.

@@ -29,9 +29,9 @@ Units
    * - ``eq_demap``
      - Channel estimate from the LTF, equalization, soft demapping, and the remapper for reconstruction.
    * - ``deint``
-     - Deinterleaving, repetition combining and depuncturing, in decoder order.
+     - Deinterleaving, repetition combining and depuncturing, in decoder order. Reads and writes the soft history of pass 3.
    * - ``vit_dec``
-     - K = 7 Viterbi decoder with ``ACS_UNITS`` add-compare-select units, saved path metrics and traceback through the survivor banks.
+     - K = 7 Viterbi decoder with ``ACS_UNITS`` add-compare-select units, saved path metrics, the replay of pass 3 and traceback through the survivor banks.
    * - ``reenc``
      - Re-encoding, puncturing and interleaving of a pass's decoded bits for the remapper.
    * - ``host_rx``, ``host_tx``, ``cfg_regs``
@@ -185,11 +185,11 @@ Passes
 A job is one pass over one symbol of one channel. The LTF slots take one pass each and produce the channel estimate. Header and payload symbols take three passes.
 
 #. The FFT engine reads the 128 samples of the symbol, one every two cycles, and transforms them. The equalizer reads H for each active tone and writes the tone's soft values to the channel memory.
-#. The decoder engine reads the soft values in decoder order, combines repetitions, depunctures, decodes and traces back.
+#. The decoder engine reads the soft values in decoder order, combines repetitions, depunctures, decodes and traces back. In pass 3 it first replays the last steps of the previous symbol (see Release of decoded bits below).
 #. After passes 1 and 2 the decoded bits are re-encoded, punctured, interleaved and mapped. Each point is multiplied by H, the inverse FFT rebuilds the time-domain symbol, and the rebuilt samples replace the blanked ones in the sample memory. The next pass then starts at step 1.
-#. After pass 3 the path metrics are saved. Header bits go to the header check. Payload bits are descrambled and sent in a symbol data packet.
+#. After pass 3 the path metrics are saved. The bits that pass 3 releases go to the header check in the last header symbol, and are otherwise sent in the symbol's data packet, descrambled.
 
-The FFT engine and the decoder engine each take ready jobs in the order in which they became ready. A channel has one symbol in flight. Its next symbol waits until the previous one has finished its third pass.
+The FFT engine and the decoder engine each take ready jobs in the order in which they became ready. A channel has one symbol in flight. Its next symbol waits until the previous one has finished its third pass and the previous data packet has been read out of the channel memory.
 
 When no frame follows, the FFT engine pushes zero samples, so the last frame of a period leaves the pipeline.
 
@@ -225,16 +225,104 @@ Repetitions are summed, shifted right by log2 R and saturated. Punctured positio
 
 The branch cost of a coded bit with soft value s is 15 - s for bit 1 and 15 + s for bit 0, so a branch metric lies between 0 and 60. The add-compare-select keeps the smaller sum, and a tie goes to the predecessor with the lower state number. With 5-bit soft values the largest spread of the 64 path metrics for K = 7 is 6 × 60 = 360, which is below 512, so 10-bit modulo metrics compare correctly without normalization.
 
-A zero start gives state 0 the metric 0 and every other state 64. The first header symbol and the first payload symbol start from zero. Every other symbol starts each of its passes from the metrics saved after the previous symbol's third pass. Traceback starts from state 0 in the last header symbol and from the state with the smallest metric elsewhere.
+A zero start gives state 0 the metric 0 and every other state 64. The first header symbol and the first payload symbol start from zero. Passes 1 and 2 of every other symbol start from the end metrics saved after the previous symbol's third pass. Pass 3 starts as the release rule below gives. Traceback starts from state 0 after the last tail step in the last header symbol and in the last payload symbol, and from the state with the smallest metric elsewhere.
 
 For reconstruction, each point is scaled to 256 for BPSK and pilots, 181 per axis for QPSK, and 81 or 243 per axis for 16-QAM. The remapper forms X = (H c) >> 8 for every active tone and 0 elsewhere. The inverse FFT output is shifted back by x = sat15((v + 4) >> 3), because the forward and the inverse transform each divide by 4 and the inverse DFT lacks the factor 1/128.
 
-The re-encoder starts each symbol from the last six bits of the previous symbol's third pass, or from state 0 at the first header and the first payload symbol.
+The re-encoder starts each symbol from the state at which the previous symbol's third pass started its traceback, or from state 0 at the first header and the first payload symbol. That state holds the last six bits of the previous symbol as that pass decided them, before their release.
 
-Known loss
-~~~~~~~~~~
+Release of decoded bits
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Each job traces back from its own last step, so the last bits of a symbol are decided with little help from later coded bits. The loss is worst at option 2 MCS0, with 6 steps per symbol. The fix that this specification reserves is to replay, in pass 3, the last 36 steps of the previous symbol (54 at rate 3/4) from metrics and soft values kept in channel-memory words 222 to 255, and to release only bits older than that. It is not built in this version.
+A decoded bit is released to the host, or to the header check, only after at least W later trellis steps have been decided in pass 3. W is 36 at rate 1/2 and 54 at rate 3/4. The one exception is the end of a trellis, at the last header symbol and at the last payload symbol, where the tail has returned the trellis to state 0 and every remaining bit is released.
+
+Pass 3 meets the rule by replaying the last W steps of the previous symbol ahead of its own. Let n count the symbols of a trellis from 0, separately for the header and the payload, and let D be the steps per symbol (Ndbps). The pass 3 job of symbol n has L = H + D steps, the H = min(W, nD) replayed steps followed by the symbol's own D steps. The replay starts from a snapshot of the path metrics and takes the soft values that the previous symbol's pass 3 fed to the decoder, both kept in the channel memory. It therefore repeats that pass's decisions and end metrics exactly, and the traceback of symbol n runs on through the replayed steps into the previous symbol. Passes 1 and 2 are not changed. They decode the D steps alone, from the saved end metrics, because their bits only feed the reconstruction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pass 3 of symbol n
+     - Rule
+   * - Start metrics
+     - Zero start when nD ≤ W, otherwise the snapshot in words 222 to 243
+   * - Replayed soft values
+     - The soft values of the H replayed steps, from words 244 to 255
+   * - Metric snapshot
+     - The path metrics after job step L − W, written to words 222 to 243 when L > W
+   * - Soft history
+     - The kept soft values of the last min(W, L) job steps, written to words 244 to 255
+   * - End metrics
+     - The path metrics after the last step, written to words 200 to 221 for passes 1 and 2 of the next symbol
+   * - Traceback
+     - All L steps, from the state with the smallest end metric, or from state 0 after the last tail step
+   * - Released bits
+     - Job steps 0 to L − W − 1, none when L ≤ W. In the last symbol of a trellis, every bit not yet released.
+
+The snapshot is taken W steps before the end of the job, which is exactly where the next symbol's replay begins. When H = W, that is after job step D, so the snapshot falls inside the replay whenever D < W.
+
+In the steady state (D ≥ W and n ≥ 1), pass 3 releases D bits, the last W bits of the previous symbol and the first D − W of its own. In general symbol n releases the trellis steps from max(0, nD − W) to (n + 1)D − W − 1. The rule never releases a pad or tail bit before the last symbol, because (n + 1)D − W < 8 × length for every earlier symbol.
+
+Short symbols
+^^^^^^^^^^^^^
+
+At rate 1/2 with D below 36 (D = 6, 12 or 24), the window spans several symbols. The history then holds the last min(36, nD) steps of the trellis, and the snapshot is the zero start until nD exceeds 36. At option 2 MCS0 (D = 6), payload symbols 0 to 5 release no bit and start from zero with H = 0, 6, ... 30. Symbol 6 starts from zero with H = 36 and releases steps 0 to 5. From symbol 7 on each symbol starts from the snapshot after trellis step 6(n − 6) and releases the six bits of symbol n − 6.
+
+Each header symbol is a short symbol at rate 1/2, and the 36 header bits are one trellis. The earlier header symbols release nothing. The pass 3 job of the last header symbol replays the whole header before it from the zero start (H = 24 at option 1, 30 at option 2), so it decodes all 36 steps, traces back from state 0 and releases the 36 bits to the header check at once.
+
+Last payload symbol
+^^^^^^^^^^^^^^^^^^^
+
+The tail of the payload ends at trellis step 8 × length + 5, and since Nsym = ceil((8 × length + 6) / Ndbps), this step is always in the last symbol. The last pass 3 job still decodes every step of the symbol. Its traceback starts from state 0 at the last tail step and skips the pad steps after it. It releases every PSDU bit from trellis step max(0, (Nsym − 1)D − W) to 8 × length − 1, and the six tail bits are dropped. That is at most W + D − 6 bits (336 at option 1 MCS6). When the tail straddles the symbol boundary, the last PSDU bits lie in the previous symbol and are among those released here. Every payload symbol sends one data packet, and a symbol with (n + 1)D ≤ W sends an empty one. A frame that ends before its window has filled, such as three symbols at option 2 MCS0, therefore sends its whole PSDU in the last packet.
+
+Memory order in pass 3
+^^^^^^^^^^^^^^^^^^^^^^
+
+The accesses of one pass 3 job to its channel memory come in the order below. The channel's equalizer, remapper and re-encoder are idle during pass 3, because a channel has one symbol in flight, so the port is shared only by the deinterleaver, the packet unit and the decoder, in that order of priority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 18 52
+
+   * - Order
+     - Words
+     - Client
+     - Access
+   * - 1
+     - 222 to 243
+     - Decoder
+     - 22 reads of the snapshot into the third metric bank while the previous job decodes, as for every start
+   * - 2
+     - 244 to 255, then 104 to 199
+     - Deinterleaver
+     - Reads of the history (up to 12) and of the tones. The replayed pairs reach the decoder first.
+   * - 3
+     - 244 to 255
+     - Deinterleaver
+     - Up to 12 writes of the new history, one per six kept values, from job step L − min(W, L) on
+   * - 4
+     - 222 to 243
+     - Decoder
+     - 22 writes of the snapshot captured in the third metric bank after job step L − W. The bank takes the next job's start metrics only after the last of them.
+   * - 5
+     - 200 to 221
+     - Decoder
+     - 22 writes of the end metrics after the last step
+   * - 6
+     - 104 to 114
+     - Packet unit
+     - Up to 11 writes of released bits during the traceback, highest word first, then the same words read as the packet is sent
+
+Each history word is read before it is rewritten. At rate 3/4, and whenever D ≥ W, the new history starts after the replay, so after every history read. At rate 1/2 with a short symbol, new word k holds the steps that old word k + j held, with j = (L − min(W, L)) / 3, and it is written only after those steps have been decoded, so after old word k was read. The snapshot words are read before the job starts. The tone words are dead once the deinterleaver has read them, so the packet may overwrite them, and the next symbol's equalizer writes them again only after the packet has been read out.
+
+Resets, BIST and frame ends
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every piece of kept state is per channel and per trellis, and H, the start and the release count follow from the symbol index alone. Stale words are therefore never read. The first symbol of each trellis has H = 0 and a zero start, so a header or a payload never reads the history of an earlier frame, of the header before it, or of a frame cut short.
+
+A core reset in mid-frame clears the decoder and the frame state, and the frame is lost without a packet, as before. The held bits are lost with it. The BIST after the reset overwrites every channel-memory word, and the next frame starts from zero.
+
+A BIST start packet in mid-frame waits until the engines are idle, which includes the snapshot, history and end-metric writes of a pass 3 in flight, and then closes the frame with a frame aborted packet. The bits released before that were sent in the frame's data packets. The bits still held, at most W (or the whole frame so far at short symbols), are never sent. A channel that is disabled drops its held bits with its frame, without a packet. A header that fails its check holds no bits, because all 36 are released together.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -266,7 +354,7 @@ All twelve memories are kit macros behind wrappers. Every read is registered nex
      - Two symbols of 128 samples of one channel
    * - ``u_chn_mem0`` to ``3``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
-     - Channel estimate, soft values and saved path metrics of one channel
+     - Channel estimate, soft values, saved path metrics and the replay state of one channel
    * - ``u_fft_dly0``, ``u_fft_dly1``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - The 64-word and 32-word delay lines of the first two FFT stages
@@ -284,11 +372,15 @@ Sample memory words hold the blank flag in bit 31, I in bits 29 to 15 and Q in b
    * - 0 to 103
      - H by active-tone index, I in bits 31 to 16 and Q in bits 15 to 0
    * - 104 to 199
-     - Soft values by data-tone index (104 + d), bit b of the tone in bits 5b + 4 to 5b
+     - Soft values by data-tone index (104 + d), bit b of the tone in bits 5b + 4 to 5b. After pass 3 has read them, words 104 to 114 hold the data packet, bit i of the released bits in bit i mod 32 of word 104 + floor(i / 32), before descrambling.
    * - 200 to 221
-     - Saved path metrics, states 3w, 3w + 1 and 3w + 2 in bits 9 to 0, 19 to 10 and 29 to 20 of word 200 + w
-   * - 222 to 255
-     - Unused
+     - End metrics, states 3w, 3w + 1 and 3w + 2 in bits 9 to 0, 19 to 10 and 29 to 20 of word 200 + w
+   * - 222 to 243
+     - Metric snapshot for the replay, packed as words 200 to 221 (word 222 + w)
+   * - 244 to 255
+     - Soft history, kept soft value v of the window in bits 5(v mod 6) + 4 to 5(v mod 6) of word 244 + floor(v / 6)
+
+Bits 31 and 30 of words 200 to 255 are 0, and word 221 and word 243 hold only state 63, in bits 9 to 0. The soft history holds only the kept soft values, after repetition combining, in coded order from the oldest step. At rate 1/2 that is A then B of every step. At rate 3/4 it is A0, B0, A1 and B2 of every three steps, and the window always starts a group of three, because D and W are multiples of 3. Either rate gives 72 values in W steps (36 × 2 and 54 × 4/3), so the history fills 12 words at six values a word. With the 22 words of the snapshot this is exactly the 34 words from 222 to 255. Depunctured values at rate 3/4 would need 108 values and 18 words, which do not fit. The replay restores the zero at each punctured position.
 
 The survivor banks form a ring of 512 steps, even steps in ``u_surv0`` and odd steps in ``u_surv1``, one 64-bit word per step. The next job's writes climb from step s while the traceback falls from step s - 1, so they meet a bank for at most one cycle. The traceback has priority and one held word absorbs the clash. The next job's decisions never overtake a step that the traceback has yet to read.
 
@@ -297,7 +389,7 @@ The A_DLY and B_DLY inputs are tied to 1 and the bit masks to all ones.
 Pass schedule and cycle budget
 ------------------------------
 
-The worst load is option 1 at MCS6, with 288 trellis steps per symbol and channel. Three passes on four channels give 12 jobs and 3,456 trellis steps per symbol period of 15,960 cycles.
+The worst load is option 1 at MCS6, with 288 trellis steps per symbol and channel, at rate 3/4 (W = 54). Three passes on four channels give 12 jobs per symbol period of 15,960 cycles. Passes 1 and 2 decode 288 steps and pass 3 decodes 342, so a period holds 8 × 288 + 4 × 342 = 3,672 trellis steps. No other MCS comes close, because the load per channel is 3D + W steps per symbol.
 
 .. list-table::
    :header-rows: 1
@@ -306,18 +398,30 @@ The worst load is option 1 at MCS6, with 288 trellis steps per symbol and channe
      - Cycles
    * - Forward FFT, paced at one sample every 2 cycles, and drain at that pace
      - 256 + 274
-   * - Start metrics, 22 reads into the third metric bank while the previous job decodes
+   * - Start metrics (the snapshot in pass 3), 22 reads into the third metric bank while the previous job decodes
      - 0
-   * - Decoding, 288 steps at 64/N cycles
+   * - Decoding in passes 1 and 2, 288 steps at 64/N cycles
      - 1,152 (N = 16), 576 (N = 32), 288 (N = 64)
-   * - Traceback, one step per cycle, overlapping the next job's decoding
+   * - Decoding in pass 3, 54 replayed and 288 own steps at 64/N cycles
+     - 1,368 (N = 16), 684 (N = 32), 342 (N = 64)
+   * - Soft history, 12 reads and 12 writes by the deinterleaver inside the pass 3 job
+     - 0
+   * - Snapshot save, 22 writes during the last 54 steps of pass 3
+     - 0 (N = 16 and 32), up to about 10 (N = 64)
+   * - Traceback in passes 1 and 2, one step per cycle, overlapping the next job's decoding
      - about 300
-   * - Re-encoding, remapping, inverse FFT (128 + 137) and write-back
+   * - Traceback in pass 3, 342 steps, with the released bits packed as they are found
+     - about 380
+   * - Re-encoding, remapping, inverse FFT (128 + 137) and write-back after passes 1 and 2
      - about 450
-   * - Metric save after the third pass
+   * - End metric save after pass 3
      - 22
 
-The decoder is the busiest engine. Decoding takes 12 × 1,152 = 13,824 cycles per symbol period at N = 16, 6,912 at N = 32 and 3,456 at N = 64. The other steps of the four channels overlap the decoding, so at N = 16 the last third pass ends about 530 + 13,824 + 300 + 22 = 14,676 cycles after the last sample, inside the 15,960 available. At N = 64 the serial chain of one channel's three passes, about 3 × (530 + 288 + 300 + 450) = 4,700 cycles, sets the time instead.
+In pass 3 of a payload symbol the traceback hands each released bit to the packet unit as it is found, newest first, with its index. The packet unit fills the packet words from the highest down, and descrambles each data byte as it is sent. Passes 1 and 2 and the last header symbol keep the forward order through the traceback's reversal buffer. The packet's first byte can therefore leave as soon as the traceback ends, instead of after a second pass over the 288 bits.
+
+The decoder is the busiest engine. Decoding takes 8 × 1,152 + 4 × 1,368 = 14,688 cycles per symbol period at N = 16, 7,344 at N = 32 and 3,672 at N = 64. In the bench's workload run at N = 16 on the sources of ``eab53d4`` (before the replay), the first job of a period started 568 cycles after channel 0's symbol ended, the jobs then followed each other one cycle apart, and the pins showed the first byte of channel 3's packet about 100 cycles after it left the core. With the replay the last third pass therefore ends about 568 + 14,688 + 12 = 15,268 cycles after channel 0's symbol, or 15,193 after channel 3's. Its traceback and packing add about 390 and the crossing about 100, so ``symbol_cycles`` is about 15,690 at N = 16, 210 cycles inside the bound. Without packing in traceback order the reversal buffer would add about 290 cycles, for about 15,980, which is over the bound. At N = 64 the serial chain of one channel's three passes sets the time, as before. Channel 3's third pass grows by 54 cycles of replay and 54 of traceback and loses about 290 of output, so ``symbol_cycles`` is about 7,800 against 7,971 measured before the replay. These two figures are estimates until the bench measures them on the RTL.
+
+A pass 3 job of 342 steps still fits the ring of 512 survivor words with the job behind it. At N = 64 a job that follows a pass 3 job with no gap waits up to about 210 cycles, instead of about 100 behind a 288-step job, for the traceback to free ring steps. In the workload the decoder is idle after every pass 3 job at N = 64, so this wait does not reach ``symbol_cycles``.
 
 The bound on ``symbol_cycles`` is 15,900 cycles, measured by the bench over every payload symbol of every channel in the sustained run, with the four channels' symbols ending 25 cycles apart as the rotation delivers them. The bench measures at the pins, from the falling sample-clock edge that completes a symbol's window to the first byte of its data packet, so the figure includes the clock-domain crossing and output queueing. ``ACS_UNITS`` is 32 by plan and may be set from 16 to 64.
 
@@ -484,4 +588,4 @@ The reference model in ``model/`` is bit-exact to this specification. It generat
    * - ``test=low_snr``
      - Option 1 MCS5 and MCS6 and option 2 MCS4 at an SNR where the payloads decode with errors. The expected bytes are the model receiver's own, so the run checks the datapath bit for bit.
 
-Project tests outside the bench cover the workload at ``ACS_UNITS`` 16 and 64, the BIST with a faulty macro model on every macro type and port, unit tests of the FFT, the decoder, the datapath, the front end and the host link, the model's own tests, a scan flush through every chain and a four-state reset simulation of the final netlist.
+Project tests outside the bench cover the workload at ``ACS_UNITS`` 16 and 64, a model test in which the bits released in pass 3 equal those of one continuous decoding of the same soft values traced back at each symbol end, the BIST with a faulty macro model on every macro type and port, unit tests of the FFT, the decoder, the datapath, the front end and the host link, the model's own tests, a scan flush through every chain and a four-state reset simulation of the final netlist.
