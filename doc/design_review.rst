@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each row below is a fault that a case showed, the fix taken into the specification, and the test or run that shows the fix holds. Rows DR-01 to DR-13 come from the review of the plan of record. Rows DR-14 and later come from a second review of the plan.
+The plan was reviewed against the requirements by working concrete cases through it. Each row below is a fault that a case showed, the fix taken into the specification, and the test or run that shows the fix holds. Rows DR-01 to DR-13 come from the review of the plan of record. Rows DR-14 to DR-18 come from a second review of the plan. Rows DR-19 and later come from the review of the release of decoded bits in pass 3, and their fixes are not yet in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,23 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - The shift mode fixes only ``test_mode_i`` at 1 and leaves ``scan_en_i`` free with its input delay, so shift and capture paths are both timed on the common clock.
      - Sign-off timing in mode ``shift``.
+   * - DR-19
+     - Channel 0 at option 1 MCS6 and channel 1 at option 2 MCS0, ACS_UNITS = 16. Channel 1's payload symbol 7 has a pass 3 job of 42 steps whose snapshot is due after 6 steps. The job waits behind channel 0's pass 3 and starts in the cycle that job ends, so it reaches the snapshot after 24 cycles. The third metric bank then still holds channel 0's end metrics for the best-state search (32 pairs, about 34 cycles) and their 22 writes to words 200 to 221. The snapshot has nowhere to go, so it either overwrites channel 0's end metrics or is lost. The same occurs at ACS_UNITS = 32 with D = 6 or 12 and at 64 with D = 6, 12 or 24.
+     - medium
+     - Open. The decoder must hold a pass 3 job at its snapshot step until the third bank has finished the previous job's search and end-metric save. The memory order of pass 3 and the budget must state the hold, at most about 34 cycles and only for D below 36.
+     - Decoder unit test that starts a short-symbol pass 3 job in the cycle a pass 3 job ends, at ACS_UNITS 16, 32 and 64, against the model. Bench run with channel 0 at option 1 MCS6 and channel 1 at option 2 MCS0.
+   * - DR-20
+     - Sustained workload with ``host_rst_n_i`` low from 100 us to 300 us after channel 3's symbol n ends. No packet enters the crossing while the host side is in reset, so channel 3's packet, ready about 117 us after its symbol, stays in words 104 to 114, and symbol n + 1 may not start its first pass. Symbol n + 2 ends at 240 us while n + 1 still waits, a case for which the specification gives no outcome, and from about 265 us symbol n + 3 overwrites the samples of n + 1. Decoding stops against the interface's host reset row, and the frame goes on with a symbol missing and no frame aborted packet. The output buffer before the replay stalled pass 3 in the same way.
+     - medium
+     - Open. While the host side is in reset, the packet unit should read each data packet out of the channel memory and drop it, as it does for a packet that a reset cuts, so the descrambler still advances and decoding goes on.
+     - Bench run ``test=host_reset`` with a host reset of three symbol periods in the sustained workload, with the packets after the reset checked against the model.
+   * - DR-21
+     - Workload at ACS_UNITS = 64. In a workload run on the RTL of ``eab53d4`` with the decoder's job log, the four pass 3 jobs start 522, 516 and 512 cycles apart and take 289 cycles, and a 288-step job right behind another waits 98 cycles for the survivor ring. Behind a 342-step job that wait is about 206 cycles, but the idle gap after channel 0's pass 3 is only 179. Channel 1 then waits about 27 cycles, which shortens the next gap, so channel 2 waits about 60 and channel 3 about 97. ``symbol_cycles`` becomes about 7,890, not 7,800, so the ring wait does reach it. At ACS_UNITS = 32 every job right behind a pass 3 job waits about 36 cycles, which the budget leaves out.
+     - low
+     - Open. Both stay far inside the 15,900 bound, so only the budget text and the estimate at ACS_UNITS = 64 need correcting.
+     - ACS_UNITS test at 64 and a workload run at 32 on the RTL with the replay.
+   * - DR-22
+     - Option 2 MCS0, payload symbol 7. Its replay starts at trellis step 6, so it needs the path metrics after steps 0 to 5. The specification takes the snapshot after job step L − W (after trellis step 6 in the short-symbol text), while the same table counts job steps from 0 (released bits are job steps 0 to L − W − 1). Read that way, the snapshot already includes step 6, which the replay then applies a second time, so symbol 6's decisions are no longer repeated.
+     - low
+     - Open. The snapshot should be stated as the path metrics before job step L − W, after L − W steps, and the short-symbol case as the snapshot before trellis step 6(n − 6).
+     - Model test comparing the released bits with one continuous decoding, at option 2 MCS0 and option 1 MCS6.
