@@ -303,7 +303,7 @@ Both resets assert asynchronously and release synchronously in their own domain.
      - The memory BIST starts. Reception starts after it, on the enabled channels.
      - ``host_rx_ready_o`` rises once the crossing is empty. The BIST report follows the BIST.
    * - ``host_rst_n_i`` low
-     - The core's sides of both FIFOs are emptied and any packet being queued for the host is dropped up to its end. Reception and decoding go on, and later packets are queued normally.
+     - The core's sides of both FIFOs are emptied and any packet being queued for the host is dropped up to its end. Reception and decoding go on. Data packets that are ready before the crossing opens again are read out of the channel memory and dropped whole, and later packets are queued normally.
      - All host state is cleared. Outputs go low.
    * - ``host_rst_n_i`` released
      - The BIST report of the last BIST is queued again.

@@ -189,7 +189,7 @@ A job is one pass over one symbol of one channel. The LTF slots take one pass ea
 #. After passes 1 and 2 the decoded bits are re-encoded, punctured, interleaved and mapped. Each point is multiplied by H, the inverse FFT rebuilds the time-domain symbol, and the rebuilt samples replace the blanked ones in the sample memory. The next pass then starts at step 1.
 #. After pass 3 the path metrics are saved. The bits that pass 3 releases go to the header check in the last header symbol, and are otherwise sent in the symbol's data packet, descrambled.
 
-The FFT engine and the decoder engine each take ready jobs in the order in which they became ready. A channel has one symbol in flight. Its next symbol waits until the previous one has finished its third pass and the previous data packet has been read out of the channel memory.
+The FFT engine and the decoder engine each take ready jobs in the order in which they became ready. A channel has one symbol in flight. Its next symbol waits until the previous one has finished its third pass and the previous data packet has been read out of the channel memory, which happens in a host reset as well.
 
 When no frame follows, the FFT engine pushes zero samples, so the last frame of a period leaves the pipeline.
 
@@ -249,7 +249,7 @@ Pass 3 meets the rule by replaying the last W steps of the previous symbol ahead
    * - Replayed soft values
      - The soft values of the H replayed steps, from words 244 to 255
    * - Metric snapshot
-     - The path metrics after job step L − W, written to words 222 to 243 when L > W
+     - The path metrics before job step L − W, that is after the first L − W steps, written to words 222 to 243 when L > W
    * - Soft history
      - The kept soft values of the last min(W, L) job steps, written to words 244 to 255
    * - End metrics
@@ -259,14 +259,14 @@ Pass 3 meets the rule by replaying the last W steps of the previous symbol ahead
    * - Released bits
      - Job steps 0 to L − W − 1, none when L ≤ W. In the last symbol of a trellis, every bit not yet released.
 
-The snapshot is taken W steps before the end of the job, which is exactly where the next symbol's replay begins. When H = W, that is after job step D, so the snapshot falls inside the replay whenever D < W.
+The snapshot is taken W steps before the end of the job, which is exactly where the next symbol's replay begins. When H = W, that is before job step D, so the snapshot falls inside the replay whenever D < W.
 
 In the steady state (D ≥ W and n ≥ 1), pass 3 releases D bits, the last W bits of the previous symbol and the first D − W of its own. In general symbol n releases the trellis steps from max(0, nD − W) to (n + 1)D − W − 1. The rule never releases a pad or tail bit before the last symbol, because (n + 1)D − W < 8 × length for every earlier symbol.
 
 Short symbols
 ^^^^^^^^^^^^^
 
-At rate 1/2 with D below 36 (D = 6, 12 or 24), the window spans several symbols. The history then holds the last min(36, nD) steps of the trellis, and the snapshot is the zero start until nD exceeds 36. At option 2 MCS0 (D = 6), payload symbols 0 to 5 release no bit and start from zero with H = 0, 6, ... 30. Symbol 6 starts from zero with H = 36 and releases steps 0 to 5. From symbol 7 on each symbol starts from the snapshot after trellis step 6(n − 6) and releases the six bits of symbol n − 6.
+At rate 1/2 with D below 36 (D = 6, 12 or 24), the window spans several symbols. The history then holds the last min(36, nD) steps of the trellis, and the snapshot is the zero start until nD exceeds 36. At option 2 MCS0 (D = 6), payload symbols 0 to 5 release no bit and start from zero with H = 0, 6, ... 30. Symbol 6 starts from zero with H = 36 and releases steps 0 to 5. From symbol 7 on each symbol starts from the snapshot taken before trellis step 6(n − 6) and releases the six bits of symbol n − 6.
 
 Each header symbol is a short symbol at rate 1/2, and the 36 header bits are one trellis. The earlier header symbols release nothing. The pass 3 job of the last header symbol replays the whole header before it from the zero start (H = 24 at option 1, 30 at option 2), so it decodes all 36 steps, traces back from state 0 and releases the 36 bits to the header check at once.
 
@@ -303,7 +303,7 @@ The accesses of one pass 3 job to its channel memory come in the order below. Th
    * - 4
      - 222 to 243
      - Decoder
-     - 22 writes of the snapshot captured in the third metric bank after job step L − W. The bank takes the next job's start metrics only after the last of them.
+     - 22 writes of the snapshot captured in the third metric bank before job step L − W. The bank takes the next job's start metrics only after the last of them.
    * - 5
      - 200 to 221
      - Decoder
@@ -315,12 +315,16 @@ The accesses of one pass 3 job to its channel memory come in the order below. Th
 
 Each history word is read before it is rewritten. At rate 3/4, and whenever D ≥ W, the new history starts after the replay, so after every history read. At rate 1/2 with a short symbol, new word k holds the steps that old word k + j held, with j = (L − min(W, L)) / 3, and it is written only after those steps have been decoded, so after old word k was read. The snapshot words are read before the job starts. The tone words are dead once the deinterleaver has read them, so the packet may overwrite them, and the next symbol's equalizer writes them again only after the packet has been read out.
 
+The snapshot needs the third metric bank, which can still hold the end metrics of the job before for their best-state search (about 34 cycles) and their 22 writes to words 200 to 221, both from the end of that job. The decoder then holds the job at its snapshot step, with the metrics of the first L − W steps in the add-compare-select array, until the bank is free. The hold is at most about 34 cycles, longer only while the end-metric writes wait for the port. It occurs only when the snapshot step comes within that time of the job's start, which needs D below 36: D = 6 at ``ACS_UNITS`` 16, D = 6 or 12 at 32, and D = 6, 12 or 24 at 64. While a running job still owes its snapshot, the bank takes no start metrics for the next job, and the job cannot end before its snapshot has been written.
+
 Resets, BIST and frame ends
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every piece of kept state is per channel and per trellis, and H, the start and the release count follow from the symbol index alone. Stale words are therefore never read. The first symbol of each trellis has H = 0 and a zero start, so a header or a payload never reads the history of an earlier frame, of the header before it, or of a frame cut short.
 
 A core reset in mid-frame clears the decoder and the frame state, and the frame is lost without a packet, as before. The held bits are lost with it. The BIST after the reset overwrites every channel-memory word, and the next frame starts from zero.
+
+A host reset does not stop decoding. While the host side is in reset, the packet unit reads every data packet out of the channel memory and descrambles it as usual, and the transmit crossing takes it and drops it whole. Each channel can therefore start its next symbol, and its scrambler stays in step for the packets after the reset. The packets of that time are lost, like a packet that a host reset cuts.
 
 A BIST start packet in mid-frame waits until the engines are idle, which includes the snapshot, history and end-metric writes of a pass 3 in flight, and then closes the frame with a frame aborted packet. The bits released before that were sent in the frame's data packets. The bits still held, at most W (or the whole frame so far at short symbols), are never sent. A channel that is disabled drops its held bits with its frame, without a packet. A header that fails its check holds no bits, because all 36 are released together.
 
