@@ -4,15 +4,16 @@ module dp_packet (
   input  logic test_mode,
 
   input  logic bit_valid,
-  output logic bit_ready,
+  output logic bit_space,
   input  logic bit_data,
+  input  logic [8:0] bit_index,
   input  logic bit_last,
   input  logic [1:0] bit_chan,
-  input  logic [35:0] bit_count,
   input  logic [3:0] seed_load,
   input  logic [7:0] seed_index,
   output logic done,
   output logic [1:0] done_chan,
+  output logic [8:0] done_count,
 
   input  logic [3:0] post,
   input  logic [11:0] post_kind,
@@ -42,90 +43,44 @@ module dp_packet (
   output logic busy
 );
 
-  localparam logic [7:0] BUFFER_BASE = 8'd222;
+  localparam logic [7:0] BUFFER_BASE = 8'd104;
   localparam logic [2:0] KIND_SYMBOL = 3'd1;
   localparam logic [2:0] KIND_LAST = 3'd2;
   localparam logic [2:0] KIND_HEADER = 3'd3;
   localparam logic [2:0] KIND_ERROR = 3'd4;
 
-  // descrambler and packer
-  logic [8:0] scrambler [4];
+  // The released bits of a symbol arrive newest first, each with its index. A word is complete at
+  // its bit 0 and goes to a held word for the memory. The traceback admits a word's last bit only
+  // while the held word is empty, so a bit never waits here.
   logic in_job;
-  logic [1:0] job_chan;
   logic [8:0] job_count;
-  logic [8:0] index;
-  logic [1:0] cur_chan;
-  logic [8:0] cur_count;
-  logic [8:0] cur_index;
-  logic feedback;
-  logic plain;
-  logic accept;
+  logic [8:0] count_now;
   logic completes;
-
-  assign cur_chan = in_job ? job_chan : bit_chan;
-  assign cur_count = in_job ? job_count : bit_count[9*bit_chan +: 9];
-  assign cur_index = in_job ? index : 9'd0;
-  assign feedback = scrambler[cur_chan][8] ^ scrambler[cur_chan][4];
-  assign plain = bit_data ^ feedback;
-  assign accept = bit_valid && bit_ready;
-  assign completes = (cur_index[4:0] == 5'd31) || bit_last;
-
-  for (genvar c = 0; c < 4; c++) begin : g_scrambler
-    logic [1:0] seed;
-
-    assign seed = seed_index[2*c +: 2];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        scrambler[c] <= '0;
-      end else if (seed_load[c]) begin
-        case (seed)
-          2'd0: scrambler[c] <= 9'h1ff;
-          2'd1: scrambler[c] <= 9'h1a5;
-          2'd2: scrambler[c] <= 9'h0e7;
-          default: scrambler[c] <= 9'h15b;
-        endcase
-      end else if (accept && cur_chan == 2'(c)) begin
-        scrambler[c] <= {scrambler[c][7:0], feedback};
-      end
-    end
-  end
-
-  // word being assembled, then a held word for the memory
   logic [31:0] word;
-  logic word_full;
-  logic word_write;
-  logic word_last;
-  logic [7:0] word_addr;
-  logic [1:0] word_chan;
   logic [31:0] word_next;
   logic hold_valid;
-  logic hold_write;
   logic hold_last;
   logic [7:0] hold_addr;
   logic [1:0] hold_chan;
+  logic [8:0] hold_count;
   logic [31:0] hold_data;
-  logic hold_free;
-  logic move;
   logic write_gnt;
+  logic word_gclk;
+  logic hold_gclk;
+
+  assign completes = (bit_index[4:0] == 5'd0);
+  assign count_now = in_job ? job_count : bit_index + 9'd1;
+  assign bit_space = !hold_valid;
+  assign write_gnt = cm_gnt && hold_valid;
 
   always_comb begin
-    word_next = (cur_index[4:0] == 5'd0) ? 32'd0 : word;
-    if (cur_index < cur_count) begin
-      word_next[cur_index[4:0]] = plain;
-    end
+    word_next = word;
+    word_next[bit_index[4:0]] = bit_data;
   end
-
-  assign bit_ready = !word_full;
-  assign write_gnt = cm_gnt && cm_we;
-  assign hold_free = !hold_valid || (hold_write ? write_gnt : 1'b1);
-  assign move = word_full && hold_free;
-
-  logic word_gclk;
 
   clk_gate u_gate_word (
     .clk(clk),
-    .en(accept),
+    .en(bit_valid),
     .test_en(test_mode),
     .gclk(word_gclk)
   );
@@ -133,63 +88,35 @@ module dp_packet (
   always_ff @(posedge word_gclk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
-      word_addr <= '0;
-      word_chan <= '0;
-      word_write <= 1'b0;
-      word_last <= 1'b0;
-    end else begin
-      word <= word_next;
-      word_addr <= BUFFER_BASE + 8'(cur_index[8:5]);
-      word_chan <= cur_chan;
-      word_write <= (cur_index[8:5] < 4'(cur_count[8:5])) || ((cur_index[8:5] == 4'(cur_count[8:5])) && (cur_count[4:0] != 5'd0));
-      word_last <= bit_last;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       in_job <= 1'b0;
-      job_chan <= '0;
       job_count <= '0;
-      index <= '0;
-      word_full <= 1'b0;
     end else begin
-      if (accept) begin
-        in_job <= !bit_last;
-        job_chan <= cur_chan;
-        job_count <= cur_count;
-        index <= cur_index + 9'd1;
-      end
-      if (accept && completes) begin
-        word_full <= 1'b1;
-      end else if (move) begin
-        word_full <= 1'b0;
-      end
+      word <= completes ? 32'd0 : word_next;
+      in_job <= !bit_last;
+      job_count <= count_now;
     end
   end
-
-  logic hold_gclk;
 
   clk_gate u_gate_hold (
     .clk(clk),
-    .en(move),
+    .en(bit_valid && completes),
     .test_en(test_mode),
     .gclk(hold_gclk)
   );
 
   always_ff @(posedge hold_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_write <= 1'b0;
       hold_last <= 1'b0;
       hold_addr <= '0;
       hold_chan <= '0;
+      hold_count <= '0;
       hold_data <= '0;
     end else begin
-      hold_write <= word_write;
-      hold_last <= word_last;
-      hold_addr <= word_addr;
-      hold_chan <= word_chan;
-      hold_data <= word;
+      hold_last <= bit_last;
+      hold_addr <= BUFFER_BASE + 8'(bit_index[8:5]);
+      hold_chan <= bit_chan;
+      hold_count <= count_now;
+      hold_data <= word_next;
     end
   end
 
@@ -198,16 +125,27 @@ module dp_packet (
       hold_valid <= 1'b0;
       done <= 1'b0;
       done_chan <= '0;
+      done_count <= '0;
     end else begin
-      done <= hold_valid && hold_free && hold_last;
+      done <= write_gnt && hold_last;
       done_chan <= hold_chan;
-      if (move) begin
+      done_count <= hold_count;
+      if (bit_valid && completes) begin
         hold_valid <= 1'b1;
-      end else if (hold_free) begin
+      end else if (write_gnt) begin
         hold_valid <= 1'b0;
       end
     end
   end
+
+  always @(posedge clk) begin
+    assert (!(bit_valid && completes && hold_valid && !write_gnt));
+  end
+
+  // descrambler state per channel, advanced by the sender
+  logic [8:0] scrambler [4];
+  logic advance;
+  logic [8:0] advanced;
 
   // packet sender
   logic [2:0] kind [4];
@@ -263,6 +201,31 @@ module dp_packet (
   logic with_data;
   logic last_byte;
   logic [39:0] error_bits;
+  logic [16:0] pn_run;
+  logic [7:0] pn_byte;
+  logic [2:0] tail_bits;
+  logic partial;
+  logic [7:0] keep_mask;
+  logic [7:0] data_byte;
+
+  // The register followed by its next eight feedback bits, oldest at bit 7. The register after k
+  // steps is bits 16 - k down to 8 - k.
+  always_comb begin
+    pn_run = {scrambler[chan], 8'd0};
+    for (int j = 0; j < 8; j++) begin
+      pn_run[7 - j] = pn_run[16 - j] ^ pn_run[12 - j];
+    end
+    for (int j = 0; j < 8; j++) begin
+      pn_byte[j] = pn_run[7 - j];
+    end
+  end
+
+  // the last data byte of a packet takes only its own bits of the sequence
+  assign tail_bits = count[chan][2:0];
+  assign partial = last_byte && (tail_bits != 3'd0);
+  assign keep_mask = partial ? 8'((9'd1 << tail_bits) - 9'd1) : 8'hFF;
+  assign advanced = partial ? pn_run[5'd16 - {2'd0, tail_bits} -: 9] : pn_run[8:0];
+  assign data_byte = (data_word[8*position[1:0] +: 8] ^ pn_byte) & keep_mask;
 
   // round robin over waiting channels
   always_comb begin
@@ -302,7 +265,7 @@ module dp_packet (
         6'd3: byte_value = count[chan][7:0];
         default: begin
           byte_ready = data_valid;
-          byte_value = data_word[8*position[1:0] +: 8];
+          byte_value = data_byte;
         end
       endcase
     end else if (kind[chan] == KIND_HEADER) begin
@@ -320,10 +283,32 @@ module dp_packet (
   end
 
   assign load = sending && byte_ready && (!dp_valid || dp_ready);
+  assign advance = load && with_data && (position >= 6'd4);
+
+  for (genvar c = 0; c < 4; c++) begin : g_scrambler
+    logic [1:0] seed;
+
+    assign seed = seed_index[2*c +: 2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scrambler[c] <= '0;
+      end else if (seed_load[c]) begin
+        case (seed)
+          2'd0: scrambler[c] <= 9'h1ff;
+          2'd1: scrambler[c] <= 9'h1a5;
+          2'd2: scrambler[c] <= 9'h0e7;
+          default: scrambler[c] <= 9'h15b;
+        endcase
+      end else if (advance && chan == 2'(c)) begin
+        scrambler[c] <= advanced;
+      end
+    end
+  end
 
   // buffer reads wait behind the packer's writes
-  assign cm_req = (hold_valid && hold_write) || (sending && with_data && !data_valid && !fetch_busy && fetch != words);
-  assign cm_we = hold_valid && hold_write;
+  assign cm_req = hold_valid || (sending && with_data && !data_valid && !fetch_busy && fetch != words);
+  assign cm_we = hold_valid;
   assign cm_chan = cm_we ? hold_chan : chan;
   assign cm_addr = cm_we ? hold_addr : BUFFER_BASE + 8'(fetch);
   assign cm_wdata = hold_data;
@@ -387,6 +372,6 @@ module dp_packet (
     end
   end
 
-  assign busy = in_job || word_full || hold_valid || done || sending || dp_valid;
+  assign busy = in_job || hold_valid || done || sending || dp_valid;
 
 endmodule

@@ -10,7 +10,6 @@ module hdr_parse (
   input  logic [1:0] bit_chan,
 
   input  logic [3:0] clear,
-  input  logic [3:0] last_symbol,
   input  logic [3:0] opt,
 
   output logic done,
@@ -138,14 +137,9 @@ module hdr_parse (
       case (step)
         IDLE: begin
           if (accept && bit_last) begin
-            if (last_symbol[bit_chan]) begin
-              step <= CHECK;
-              busy <= 1'b1;
-              chan <= bit_chan;
-            end else begin
-              done <= 1'b1;
-              done_chan <= bit_chan;
-            end
+            step <= CHECK;
+            busy <= 1'b1;
+            chan <= bit_chan;
           end
         end
         CHECK: begin

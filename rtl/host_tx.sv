@@ -98,7 +98,9 @@ module host_tx (
 
   // A packet that has started into the crossing when the host side goes down
   // is read to its end and dropped. Bytes ahead of a start of packet are
-  // dropped as well, so the host only ever sees whole packets.
+  // dropped as well, so the host only ever sees whole packets. While the host
+  // side is down, data packets are taken and dropped whole, so that the
+  // channels can go on to their next symbols.
   logic       sel_valid;
   logic       sel_sop;
   logic       sel_last;
@@ -112,7 +114,7 @@ module host_tx (
   assign sel_sop   = source_sop[grant];
   assign sel_last  = source_last[grant];
   assign sel_data  = source_data[grant];
-  assign discard   = dropping | (started ? ~open : ~sel_sop);
+  assign discard   = dropping | ~open | (~started & ~sel_sop);
   assign take      = busy & (discard | (open & ~full));
   assign accept    = sel_valid & take;
   assign push      = accept & ~discard;
@@ -132,6 +134,9 @@ module host_tx (
       if (open && pick_valid) begin
         busy  <= 1'b1;
         grant <= pick;
+      end else if (!open && dp_valid) begin
+        busy  <= 1'b1;
+        grant <= 2'd0;
       end
     end else if (accept && sel_last) begin
       busy       <= 1'b0;

@@ -225,12 +225,22 @@ module pass_sched #(
   // decoder
   logic vit_job_valid;
   logic vit_job_ready;
-  logic [8:0] vit_job_steps;
-  logic vit_job_zero;
-  logic vit_job_tb_zero;
-  logic vit_job_save;
-  logic [1:0] vit_job_chan;
-  logic [7:0] vit_job_tag;
+  logic job_loaded;
+  logic head_settled;
+  logic [1:0] job_chan;
+  logic [1:0] job_pass;
+  logic job_opt;
+  logic [2:0] job_mcs;
+  logic [8:0] job_steps;
+  logic [8:0] job_tokens;
+  logic [5:0] job_discard;
+  logic [5:0] job_window;
+  logic [5:0] job_replay;
+  logic job_zero;
+  logic job_snap_load;
+  logic job_snap_save;
+  logic job_tb_zero;
+  logic job_direct;
   logic vit_soft_valid;
   logic vit_soft_ready;
   logic signed [4:0] vit_soft_a;
@@ -239,9 +249,19 @@ module pass_sched #(
   logic bit_ready;
   logic bit_data;
   logic bit_last;
+  logic release_space;
+  logic release_valid;
+  logic release_data;
+  logic [8:0] release_index;
+  logic release_last;
+  logic state_valid;
+  logic [5:0] state_value;
+  logic state_empty;
   // the job tag carries pass and channel in its low four bits
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] bit_tag;
+  logic [7:0] release_tag;
+  logic [7:0] state_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic vit_cm_req;
   logic vit_cm_we;
@@ -255,8 +275,10 @@ module pass_sched #(
 
   logic deint_job_ready;
   logic deint_req;
+  logic deint_we;
   logic [1:0] deint_chan;
   logic [7:0] deint_addr;
+  logic [31:0] deint_wdata;
   logic deint_gnt;
   logic deint_rvalid;
   logic [31:0] deint_rdata;
@@ -285,10 +307,9 @@ module pass_sched #(
   logic [11:0] hdr_result_nsym;
   logic [143:0] header_bits;
 
-  logic pay_valid;
-  logic pay_ready;
   logic pay_done;
   logic [1:0] pay_done_chan;
+  logic [8:0] pay_done_count;
   logic [3:0] packet_pending;
   logic dp_req;
   logic dp_we;
@@ -322,6 +343,8 @@ module pass_sched #(
   logic [11:0] slot [4];
   logic [1:0] pass [4];
   logic [5:0] hist [4];
+  logic [5:0] replay [4];
+  logic [3:0] snap;
   logic [13:0] left [4];
   stage_t stage [4];
 
@@ -337,7 +360,6 @@ module pass_sched #(
   logic [2:0] use_mcs [4];
   logic [2:0] mode [4];
   logic [8:0] steps [4];
-  logic [8:0] payload_bits [4];
   logic [7:0] symbol_number [4];
 
   always_comb begin
@@ -349,7 +371,7 @@ module pass_sched #(
       first_header[c] = (slot[c] == 12'd2);
       last_header[c] = (slot[c] == first_payload_slot[c] - 12'd1);
       first_payload[c] = (slot[c] == first_payload_slot[c]);
-      last_payload[c] = (slot[c] == last_slot[c]);
+      last_payload[c] = !is_ltf[c] && !is_header[c] && (slot[c] == last_slot[c]);
       use_mcs[c] = is_header[c] ? 3'd0 : mcs[c];
       if (slot[c] == 12'd0) begin
         mode[c] = 3'd0;
@@ -363,7 +385,6 @@ module pass_sched #(
         mode[c] = 3'd4;
       end
       steps[c] = data_bits(opt[c], use_mcs[c]);
-      payload_bits[c] = (left[c] > 14'(steps[c])) ? steps[c] : left[c][8:0];
       symbol_number[c] = 8'(slot[c] - first_payload_slot[c]);
     end
   end
@@ -378,7 +399,7 @@ module pass_sched #(
   logic [3:0] ev_pay_done;
   logic [3:0] ev_hdr_done;
   logic [3:0] ev_hdr_result;
-  logic [3:0] ev_bit;
+  logic [3:0] ev_state;
   logic [3:0] ev_abort;
   logic [3:0] start;
   logic [3:0] drop;
@@ -388,14 +409,16 @@ module pass_sched #(
   logic dec_head_valid;
   logic [1:0] dec_head;
   logic vit_take;
-  logic bit_take;
   logic [1:0] bit_chan;
   logic [1:0] bit_pass;
+  logic [1:0] state_chan;
+  logic [1:0] state_pass;
 
   assign vit_take = vit_job_valid && vit_job_ready;
   assign bit_chan = bit_tag[1:0];
   assign bit_pass = bit_tag[3:2];
-  assign bit_take = bit_valid && bit_ready;
+  assign state_chan = state_tag[1:0];
+  assign state_pass = state_tag[3:2];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -405,12 +428,15 @@ module pass_sched #(
       ev_dec_take[c] = vit_take && (dec_head == 2'(c));
       ev_reenc_done[c] = reenc_done && (reenc_done_chan == 2'(c));
       ev_wb_done[c] = wb_done && (wb_done_chan == 2'(c));
-      ev_pay_done[c] = pay_done && (pay_done_chan == 2'(c));
-      ev_hdr_done[c] = hdr_done && (hdr_done_chan == 2'(c));
+      // a third pass that releases no bit ends with its start state
+      ev_state[c] = state_valid && (state_pass == 2'd3) && (state_chan == 2'(c));
+      ev_pay_done[c] = (pay_done && (pay_done_chan == 2'(c))) || (ev_state[c] && state_empty && !is_header[c]);
+      ev_hdr_done[c] = (hdr_done && (hdr_done_chan == 2'(c))) || (ev_state[c] && state_empty && is_header[c]);
       ev_hdr_result[c] = hdr_result && (hdr_done_chan == 2'(c));
-      ev_bit[c] = bit_take && (bit_pass == 2'd3) && (bit_chan == 2'(c));
       ev_abort[c] = (bist_state == ABORT) && frame[c] && !packet_pending[c];
-      start[c] = (stage[c] == IDLE) && pend[c] && frame[c] && chan_en[c] && !fft_busy[c] && !dec_busy[c] && !halting;
+      // the next symbol's passes write the tone words that hold the packet
+      start[c] = (stage[c] == IDLE) && pend[c] && frame[c] && chan_en[c] && !fft_busy[c] && !dec_busy[c] && !halting &&
+                 !packet_pending[c];
       drop[c] = (halting || !chan_en[c]) &&
                 (pend[c] || stage[c] == FFT_WAIT || stage[c] == DEC_WAIT || stage[c] == INV_WAIT) ||
                 (!chan_en[c] && frame[c]);
@@ -440,6 +466,8 @@ module pass_sched #(
     logic [11:0] slot_q;
     logic [1:0] pass_q;
     logic [5:0] hist_q;
+    logic [5:0] replay_q;
+    logic snap_q;
     logic [13:0] left_q;
     stage_t stage_q;
 
@@ -461,6 +489,8 @@ module pass_sched #(
     assign slot[c] = slot_q;
     assign pass[c] = pass_q;
     assign hist[c] = hist_q;
+    assign replay[c] = replay_q;
+    assign snap[c] = snap_q;
     assign left[c] = left_q;
     assign stage[c] = stage_q;
 
@@ -473,7 +503,7 @@ module pass_sched #(
                           (ev_hdr_result[c] && (!hdr_result_ok || reported[c] >= new_last)) ||
                           !chan_en[c]);
     assign load = ev_report[c] || ev_fft_take[c] || ev_fwd_done[c] || ev_dec_take[c] || ev_reenc_done[c] ||
-                  ev_wb_done[c] || ev_pay_done[c] || ev_hdr_done[c] || ev_bit[c] || ev_abort[c] ||
+                  ev_wb_done[c] || ev_pay_done[c] || ev_hdr_done[c] || ev_state[c] || ev_abort[c] ||
                   start[c] || drop[c];
 
     clk_gate u_gate_chan (
@@ -503,6 +533,8 @@ module pass_sched #(
         slot_q <= '0;
         pass_q <= '0;
         hist_q <= '0;
+        replay_q <= '0;
+        snap_q <= 1'b0;
         left_q <= '0;
         stage_q <= IDLE;
       end else begin
@@ -518,9 +550,13 @@ module pass_sched #(
           dec_busy_q <= 1'b0;
         end
 
-        // encoder history from the third pass
-        if (ev_bit[c]) begin
-          hist_q <= {hist[c][4:0], bit_data};
+        // encoder history from the third pass's start state, and the replay of the next
+        if (ev_state[c]) begin
+          hist_q <= state_value;
+        end
+        if (ev_dec_take[c] && pass[c] == 2'd3) begin
+          replay_q <= job_snap_save ? job_window : job_steps[5:0];
+          snap_q <= job_snap_save;
         end
 
         // passes of the symbol in hand
@@ -584,6 +620,8 @@ module pass_sched #(
               half_q <= pend_half[c];
               if (pend_slot[c] == 12'd2 || pend_slot[c] == first_payload_slot[c]) begin
                 hist_q <= '0;
+                replay_q <= '0;
+                snap_q <= 1'b0;
               end
             end
           end
@@ -622,7 +660,7 @@ module pass_sched #(
             length_q <= hdr_result_length;
             seed_q <= hdr_result_seed;
             nsym_q <= hdr_result_nsym;
-            left_q <= {hdr_result_length, 3'b000};
+            left_q <= {hdr_result_length, 3'b000} + 14'd6;
             if (pend[c] && pend_slot[c] > new_last) begin
               pend_q <= 1'b0;
             end
@@ -634,7 +672,7 @@ module pass_sched #(
 
         // payload symbol sent
         if (ev_pay_done[c]) begin
-          left_q <= left[c] - 14'(payload_bits[c]);
+          left_q <= left[c] - 14'(steps[c]);
           if (last_payload[c]) begin
             frame_q <= 1'b0;
           end
@@ -657,7 +695,7 @@ module pass_sched #(
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       fft_ready[c] = (stage[c] == FFT_WAIT || stage[c] == INV_WAIT) && !halting;
-      dec_ready[c] = (stage[c] == DEC_WAIT) && !halting && (pass[c] != 2'd3 || !packet_pending[c]);
+      dec_ready[c] = (stage[c] == DEC_WAIT) && !halting;
     end
   end
 
@@ -822,13 +860,102 @@ module pass_sched #(
   );
 
   // decoder engine
-  assign vit_job_valid = dec_head_valid && dec_ready[dec_head] && deint_job_ready;
-  assign vit_job_steps = steps[dec_head];
-  assign vit_job_zero = first_header[dec_head] || first_payload[dec_head];
-  assign vit_job_tb_zero = last_header[dec_head];
-  assign vit_job_save = (pass[dec_head] == 2'd3);
-  assign vit_job_chan = dec_head;
-  assign vit_job_tag = {4'd0, pass[dec_head], dec_head};
+  // The third pass replays the last steps of the trellis ahead of its own, restarts from the
+  // snapshot once one was taken, and releases the steps that have a window of later steps behind
+  // them. The last payload symbol traces back from state 0 at the tail end.
+  logic third_now;
+  logic [5:0] window_now;
+  logic [5:0] replay_now;
+  logic [8:0] steps_now;
+  logic [8:0] tokens_now;
+  logic [5:0] discard_now;
+  logic snap_save_now;
+  logic snap_load_now;
+  logic zero_now;
+  logic tb_zero_now;
+  logic direct_now;
+  logic job_gclk;
+
+  always_comb begin
+    third_now = (pass[dec_head] == 2'd3);
+    window_now = ((use_mcs[dec_head] == 3'd4) || (use_mcs[dec_head] == 3'd6)) ? 6'd54 : 6'd36;
+    replay_now = third_now ? replay[dec_head] : 6'd0;
+    steps_now = 9'(replay_now) + steps[dec_head];
+    tokens_now = (third_now && last_payload[dec_head]) ? 9'(replay_now) + left[dec_head][8:0] : steps_now;
+    if (!third_now || last_header[dec_head]) begin
+      discard_now = 6'd0;
+    end else if (last_payload[dec_head]) begin
+      discard_now = 6'd6;
+    end else begin
+      discard_now = window_now;
+    end
+    snap_save_now = third_now && (steps_now > 9'(window_now));
+    snap_load_now = third_now && snap[dec_head];
+    zero_now = third_now ? !snap[dec_head] : (first_header[dec_head] || first_payload[dec_head]);
+    tb_zero_now = last_header[dec_head] || (third_now && last_payload[dec_head]);
+    direct_now = third_now && !last_header[dec_head];
+  end
+
+  // The job is registered off the slot decode and taken once the head has stayed for a cycle. A
+  // waiting channel's state does not change, so the registered job is that of the take.
+  clk_gate u_gate_job (
+    .clk(clk),
+    .en(dec_head_valid),
+    .test_en(test_mode),
+    .gclk(job_gclk)
+  );
+
+  always_ff @(posedge job_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_chan <= '0;
+      job_pass <= '0;
+      job_opt <= 1'b0;
+      job_mcs <= '0;
+      job_steps <= '0;
+      job_tokens <= '0;
+      job_discard <= '0;
+      job_window <= '0;
+      job_replay <= '0;
+      job_zero <= 1'b0;
+      job_snap_load <= 1'b0;
+      job_snap_save <= 1'b0;
+      job_tb_zero <= 1'b0;
+      job_direct <= 1'b0;
+    end else begin
+      job_chan <= dec_head;
+      job_pass <= pass[dec_head];
+      job_opt <= opt[dec_head];
+      job_mcs <= use_mcs[dec_head];
+      job_steps <= steps_now;
+      job_tokens <= tokens_now;
+      job_discard <= discard_now;
+      job_window <= window_now;
+      job_replay <= replay_now;
+      job_zero <= zero_now;
+      job_snap_load <= snap_load_now;
+      job_snap_save <= snap_save_now;
+      job_tb_zero <= tb_zero_now;
+      job_direct <= direct_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_loaded <= 1'b0;
+    end else begin
+      job_loaded <= dec_head_valid;
+    end
+  end
+
+  assign head_settled = job_loaded && (job_chan == dec_head);
+  assign vit_job_valid = dec_head_valid && dec_ready[dec_head] && deint_job_ready && head_settled;
+
+  always @(posedge clk) begin
+    assert (!(vit_take && ({job_pass, job_opt, job_mcs, job_steps, job_tokens, job_discard, job_window, job_replay} !=
+                           {pass[dec_head], opt[dec_head], use_mcs[dec_head], steps_now, tokens_now, discard_now, window_now, replay_now})));
+    assert (!(vit_take && ({job_zero, job_snap_load, job_snap_save, job_tb_zero, job_direct} !=
+                           {zero_now, snap_load_now, snap_save_now, tb_zero_now, direct_now})));
+  end
 
   deint u_deint (
     .clk(clk),
@@ -836,13 +963,17 @@ module pass_sched #(
     .test_mode(test_mode),
     .job_valid(vit_take),
     .job_ready(deint_job_ready),
-    .job_chan(dec_head),
-    .job_opt(opt[dec_head]),
-    .job_mcs(use_mcs[dec_head]),
-    .job_steps(steps[dec_head]),
+    .job_chan(job_chan),
+    .job_opt(job_opt),
+    .job_mcs(job_mcs),
+    .job_steps(job_steps),
+    .job_replay(job_replay),
+    .job_history(job_pass == 2'd3),
     .cm_req(deint_req),
+    .cm_we(deint_we),
     .cm_chan(deint_chan),
     .cm_addr(deint_addr),
+    .cm_wdata(deint_wdata),
     .cm_gnt(deint_gnt),
     .cm_rvalid(deint_rvalid),
     .cm_rdata(deint_rdata),
@@ -861,12 +992,18 @@ module pass_sched #(
     .test_mode(test_mode),
     .job_valid(vit_job_valid),
     .job_ready(vit_job_ready),
-    .job_steps(vit_job_steps),
-    .job_zero_start(vit_job_zero),
-    .job_tb_zero(vit_job_tb_zero),
-    .job_save(vit_job_save),
-    .job_chan(vit_job_chan),
-    .job_tag(vit_job_tag),
+    .job_steps(job_steps),
+    .job_tokens(job_tokens),
+    .job_discard(job_discard),
+    .job_window(job_window),
+    .job_zero_start(job_zero),
+    .job_snap_load(job_snap_load),
+    .job_snap_save(job_snap_save),
+    .job_tb_zero(job_tb_zero),
+    .job_direct(job_direct),
+    .job_save(job_pass == 2'd3),
+    .job_chan(job_chan),
+    .job_tag({4'd0, job_pass, job_chan}),
     .soft_valid(vit_soft_valid),
     .soft_ready(vit_soft_ready),
     .soft_a(vit_soft_a),
@@ -876,6 +1013,16 @@ module pass_sched #(
     .bit_data(bit_data),
     .bit_last(bit_last),
     .bit_tag(bit_tag),
+    .release_space(release_space),
+    .release_valid(release_valid),
+    .release_data(release_data),
+    .release_index(release_index),
+    .release_last(release_last),
+    .release_tag(release_tag),
+    .state_valid(state_valid),
+    .state_value(state_value),
+    .state_empty(state_empty),
+    .state_tag(state_tag),
     .cm_req(vit_cm_req),
     .cm_we(vit_cm_we),
     .cm_chan(vit_cm_chan),
@@ -899,11 +1046,11 @@ module pass_sched #(
     .busy(vit_busy)
   );
 
-  // decoded bits by pass
+  // Bits in forward order come from passes 1 and 2 and from the third pass of the last header
+  // symbol. The third pass of a payload symbol sends its bits to the packet unit.
   assign reenc_valid = bit_valid && (bit_pass != 2'd3);
-  assign hdr_valid = bit_valid && (bit_pass == 2'd3) && is_header[bit_chan];
-  assign pay_valid = bit_valid && (bit_pass == 2'd3) && !is_header[bit_chan];
-  assign bit_ready = (bit_pass != 2'd3) ? reenc_ready : is_header[bit_chan] ? hdr_ready : pay_ready;
+  assign hdr_valid = bit_valid && (bit_pass == 2'd3);
+  assign bit_ready = (bit_pass != 2'd3) ? reenc_ready : hdr_ready;
 
   reenc u_reenc (
     .clk(clk),
@@ -927,12 +1074,10 @@ module pass_sched #(
     .busy(reenc_busy)
   );
 
-  logic [3:0] last_header_vec;
   logic [3:0] header_clear;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      last_header_vec[c] = last_header[c];
       header_clear[c] = ev_report[c] && (sym_slot == 12'd0);
     end
   end
@@ -947,7 +1092,6 @@ module pass_sched #(
     .bit_last(bit_last),
     .bit_chan(bit_chan),
     .clear(header_clear),
-    .last_symbol(last_header_vec),
     .opt(opt),
     .done(hdr_done),
     .done_chan(hdr_done_chan),
@@ -965,8 +1109,6 @@ module pass_sched #(
   logic [11:0] post_kind;
   logic [31:0] post_symbol;
   logic [35:0] post_count;
-  logic [35:0] bit_count_now;
-  logic [35:0] bit_count;
   logic [3:0] seed_load;
   logic [7:0] seed_index;
   logic [11:0] frame_mcs;
@@ -987,8 +1129,7 @@ module pass_sched #(
         post[c] = 1'b1;
       end
       post_symbol[8*c +: 8] = symbol_number[c];
-      post_count[9*c +: 9] = payload_bits[c];
-      bit_count_now[9*c +: 9] = payload_bits[c];
+      post_count[9*c +: 9] = (pay_done && pay_done_chan == 2'(c)) ? pay_done_count : 9'd0;
       seed_load[c] = ev_hdr_result[c] && hdr_result_ok;
       seed_index[2*c +: 2] = hdr_result_seed;
       frame_mcs[3*c +: 3] = mcs[c];
@@ -997,35 +1138,21 @@ module pass_sched #(
     end
   end
 
-  // The payload counts come from the slot decode, the deepest logic ahead of
-  // the packer, so the packer sees them a cycle late. A count is settled
-  // long before the first bit of its symbol arrives.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bit_count <= '0;
-    end else begin
-      bit_count <= bit_count_now;
-    end
-  end
-
-  always @(posedge clk) begin
-    assert (!(rst_n && pay_valid && bit_count[9*bit_chan +: 9] != bit_count_now[9*bit_chan +: 9]));
-  end
-
   dp_packet u_dp (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .bit_valid(pay_valid),
-    .bit_ready(pay_ready),
-    .bit_data(bit_data),
-    .bit_last(bit_last),
-    .bit_chan(bit_chan),
-    .bit_count(bit_count),
+    .bit_valid(release_valid),
+    .bit_space(release_space),
+    .bit_data(release_data),
+    .bit_index(release_index),
+    .bit_last(release_last),
+    .bit_chan(release_tag[1:0]),
     .seed_load(seed_load),
     .seed_index(seed_index),
     .done(pay_done),
     .done_chan(pay_done_chan),
+    .done_count(pay_done_count),
     .post(post),
     .post_kind(post_kind),
     .post_symbol(post_symbol),
@@ -1123,7 +1250,7 @@ module pass_sched #(
                   deint_req && deint_chan == 2'(m),
                   eq_r_req && eq_r_chan == 2'(m),
                   eq_f_req && eq_f_chan == 2'(m)};
-    assign we = {vit_cm_we, dp_we, 1'b1, 1'b0, 1'b0, eq_f_we};
+    assign we = {vit_cm_we, dp_we, 1'b1, deint_we, 1'b0, eq_f_we};
 
     mem_arb #(
       .CLIENTS(6),
@@ -1136,7 +1263,7 @@ module pass_sched #(
       .req(req),
       .we(we),
       .addr({vit_cm_addr, dp_addr, reenc_addr, deint_addr, eq_r_addr, eq_f_addr}),
-      .wdata({vit_cm_wdata, dp_wdata, reenc_wdata, 32'd0, 32'd0, eq_f_wdata}),
+      .wdata({vit_cm_wdata, dp_wdata, reenc_wdata, deint_wdata, 32'd0, eq_f_wdata}),
       .gnt(chn_gnt[m]),
       .rvalid(chn_rvalid[m]),
       .mem_men(chn_men[m]),
@@ -1217,6 +1344,12 @@ module pass_sched #(
   always @(posedge clk) begin
     assert (!fe_wr_valid || fe_gnt);
     assert ((ev_report & pend & ~start & ~drop) == 4'd0);
+  end
+
+  // a packet in the tone words is never overwritten while it waits
+  always @(posedge clk) begin
+    assert (!(eq_f_req && eq_f_we && eq_f_gnt && eq_f_addr >= 8'd104 && eq_f_addr <= 8'd114 && packet_pending[eq_f_chan]));
+    assert (!(reenc_req && reenc_gnt && reenc_addr >= 8'd104 && reenc_addr <= 8'd114 && packet_pending[reenc_chan]));
   end
 
   assign smp0_men = smp_men[0];

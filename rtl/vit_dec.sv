@@ -7,8 +7,14 @@ module vit_dec #(
   input  logic              job_valid,
   output logic              job_ready,
   input  logic [8:0]        job_steps,
+  input  logic [8:0]        job_tokens,
+  input  logic [5:0]        job_discard,
+  input  logic [5:0]        job_window,
   input  logic              job_zero_start,
+  input  logic              job_snap_load,
+  input  logic              job_snap_save,
   input  logic              job_tb_zero,
+  input  logic              job_direct,
   input  logic              job_save,
   input  logic [1:0]        job_chan,
   input  logic [7:0]        job_tag,
@@ -21,6 +27,16 @@ module vit_dec #(
   output logic              bit_data,
   output logic              bit_last,
   output logic [7:0]        bit_tag,
+  input  logic              release_space,
+  output logic              release_valid,
+  output logic              release_data,
+  output logic [8:0]        release_index,
+  output logic              release_last,
+  output logic [7:0]        release_tag,
+  output logic              state_valid,
+  output logic [5:0]        state_value,
+  output logic              state_empty,
+  output logic [7:0]        state_tag,
   output logic              cm_req,
   output logic              cm_we,
   output logic [1:0]        cm_chan,
@@ -49,18 +65,25 @@ module vit_dec #(
 
   localparam int GROUPS = 64 / ACS_UNITS;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     METRIC_FREE,
     METRIC_END,
     METRIC_LOAD,
-    METRIC_START
+    METRIC_START,
+    METRIC_SNAP
   } metric_t;
 
   // queued job
   logic        next_valid;
   logic [8:0]  next_steps;
+  logic [8:0]  next_tokens;
+  logic [5:0]  next_discard;
+  logic [5:0]  next_window;
   logic        next_zero;
+  logic        next_snap_load;
+  logic        next_snap_save;
   logic        next_from_zero;
+  logic        next_direct;
   logic        next_save;
   logic        next_bypass;
   logic [1:0]  next_chan;
@@ -71,10 +94,17 @@ module vit_dec #(
   // job in the add-compare-select array
   logic        decode_run;
   logic [8:0]  decode_steps;
+  logic [8:0]  decode_tokens;
+  logic [5:0]  decode_discard;
+  logic [5:0]  decode_window;
   logic [8:0]  decode_left;
   logic [8:0]  decode_feed;
   logic        decode_from_zero;
+  logic        decode_direct;
   logic        decode_save;
+  logic        snap_owed;
+  logic        snap_step;
+  logic        snap_load;
   logic [1:0]  decode_chan;
   logic [7:0]  decode_tag;
   logic [8:0]  position;
@@ -136,8 +166,14 @@ module vit_dec #(
     if (!rst_n) begin
       next_valid <= 1'b0;
       next_steps <= '0;
+      next_tokens <= '0;
+      next_discard <= '0;
+      next_window <= '0;
       next_zero <= 1'b0;
+      next_snap_load <= 1'b0;
+      next_snap_save <= 1'b0;
       next_from_zero <= 1'b0;
+      next_direct <= 1'b0;
       next_save <= 1'b0;
       next_bypass <= 1'b0;
       next_chan <= '0;
@@ -145,12 +181,18 @@ module vit_dec #(
     end else if (job_valid & ~next_valid) begin
       next_valid <= 1'b1;
       next_steps <= job_steps;
+      next_tokens <= job_tokens;
+      next_discard <= job_discard;
+      next_window <= job_window;
       next_zero <= job_zero_start;
+      next_snap_load <= job_snap_load;
+      next_snap_save <= job_snap_save;
       next_from_zero <= job_tb_zero;
+      next_direct <= job_direct;
       next_save <= job_save;
       // a job that restarts from the metrics being saved by the job before it takes them from the
       // path metric bank, because the save can still be waiting at the arbiter
-      next_bypass <= ~job_zero_start & decode_save & (job_chan == decode_chan);
+      next_bypass <= ~job_zero_start & ~job_snap_load & decode_save & (job_chan == decode_chan);
       next_chan <= job_chan;
       next_tag <= job_tag;
     end else if (job_start) begin
@@ -172,10 +214,13 @@ module vit_dec #(
   end
 
   // step sequencing
+  // The snapshot step waits for the end metric bank to be free of the job before.
   assign end_allowed = trace_ready & ((metric_state == METRIC_FREE) | (metric_state == METRIC_START));
-  assign fire = decode_run & branch_valid & position_ok & (~(step_end & (decode_left == 9'd1)) | end_allowed);
+  assign fire = decode_run & branch_valid & position_ok & (~(step_end & (decode_left == 9'd1)) | end_allowed)
+              & (~(step_end & snap_step) | (metric_state == METRIC_FREE));
   assign step_fire = fire & step_end;
   assign job_end = step_fire & (decode_left == 9'd1);
+  assign snap_load = step_fire & snap_step;
   assign idle_start = ~decode_run & next_valid & next_prepared;
   assign merge_start = job_end & next_valid & next_prepared;
   assign job_start = idle_start | merge_start;
@@ -187,28 +232,44 @@ module vit_dec #(
     if (!rst_n) begin
       decode_run <= 1'b0;
       decode_steps <= '0;
+      decode_tokens <= '0;
+      decode_discard <= '0;
+      decode_window <= '0;
       decode_left <= '0;
       decode_feed <= '0;
       decode_from_zero <= 1'b0;
+      decode_direct <= 1'b0;
       decode_save <= 1'b0;
       decode_chan <= '0;
       decode_tag <= '0;
+      snap_owed <= 1'b0;
+      snap_step <= 1'b0;
       position <= '0;
     end else begin
       if (job_start) begin
         decode_run <= 1'b1;
         decode_steps <= next_steps;
+        decode_tokens <= next_tokens;
+        decode_discard <= next_discard;
+        decode_window <= next_window;
         decode_left <= next_steps;
         decode_feed <= next_steps;
         decode_from_zero <= next_from_zero;
+        decode_direct <= next_direct;
         decode_save <= next_save;
         decode_chan <= next_chan;
         decode_tag <= next_tag;
+        snap_owed <= next_snap_save;
+        snap_step <= next_snap_save & (next_steps == {3'd0, next_window} + 9'd1);
       end else begin
-        if (job_end)
+        if (job_end) begin
           decode_run <= 1'b0;
-        else if (step_fire)
+        end else if (step_fire) begin
           decode_left <= decode_left - 9'd1;
+          snap_step <= snap_owed & ~snap_step & (decode_left == {3'd0, decode_window} + 9'd2);
+        end
+        if (snap_load)
+          snap_owed <= 1'b0;
         if (soft_accept)
           decode_feed <= decode_feed - 9'd1;
       end
@@ -252,8 +313,9 @@ module vit_dec #(
   );
 
   // The end metric bank holds a finished job's metrics until its search and save have read them,
-  // and then takes the next job's start metrics from the channel memory.
-  assign load_begin = (metric_state == METRIC_FREE) & next_valid & next_needs_load & ~job_end;
+  // and a snapshot until it is saved, and then takes the next job's start metrics from the channel
+  // memory. A running job that still owes its snapshot keeps the bank free for it.
+  assign load_begin = (metric_state == METRIC_FREE) & next_valid & next_needs_load & ~job_end & ~snap_owed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,6 +328,10 @@ module vit_dec #(
         metric_state <= METRIC_END;
         search_pending <= ~decode_from_zero;
         save_pending <= decode_save;
+        metric_chan <= decode_chan;
+      end else if (snap_load) begin
+        metric_state <= METRIC_SNAP;
+        save_pending <= 1'b1;
         metric_chan <= decode_chan;
       end else begin
         if (search_done)
@@ -284,6 +350,9 @@ module vit_dec #(
               metric_state <= METRIC_START;
           METRIC_START:
             if (idle_start)
+              metric_state <= METRIC_FREE;
+          METRIC_SNAP:
+            if (~save_pending)
               metric_state <= METRIC_FREE;
           default:
             metric_state <= METRIC_FREE;
@@ -304,18 +373,18 @@ module vit_dec #(
       receive_count <= '0;
     end else begin
       if (~cm_req) begin
-        if ((metric_state == METRIC_END) & save_pending) begin
+        if (((metric_state == METRIC_END) | (metric_state == METRIC_SNAP)) & save_pending) begin
           cm_req <= 1'b1;
           cm_we <= 1'b1;
           cm_chan <= metric_chan;
-          cm_addr <= 8'd200;
+          cm_addr <= (metric_state == METRIC_SNAP) ? 8'd222 : 8'd200;
           cm_wdata <= {2'b00, save_word};
           request_count <= '0;
         end else if (load_begin) begin
           cm_req <= 1'b1;
           cm_we <= 1'b0;
           cm_chan <= next_chan;
-          cm_addr <= 8'd200;
+          cm_addr <= next_snap_load ? 8'd222 : 8'd200;
           request_count <= '0;
           receive_count <= '0;
         end
@@ -337,7 +406,7 @@ module vit_dec #(
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .end_load(job_end),
+    .capture(job_end | snap_load),
     .end_metrics(step_metrics),
     .word_load(cm_rvalid),
     .word_index(receive_count),
@@ -355,8 +424,11 @@ module vit_dec #(
     .test_mode(test_mode),
     .start(job_end),
     .start_steps(decode_steps),
+    .start_tokens(decode_tokens),
+    .start_discard(decode_discard),
     .start_position(position),
     .start_from_zero(decode_from_zero),
+    .start_direct(decode_direct),
     .start_tag(decode_tag),
     .ready(trace_ready),
     .pair_index(pair_index),
@@ -373,6 +445,16 @@ module vit_dec #(
     .bit_data(bit_data),
     .bit_last(bit_last),
     .bit_tag(bit_tag),
+    .release_space(release_space),
+    .release_valid(release_valid),
+    .release_data(release_data),
+    .release_index(release_index),
+    .release_last(release_last),
+    .release_tag(release_tag),
+    .state_valid(state_valid),
+    .state_value(state_value),
+    .state_empty(state_empty),
+    .state_tag(state_tag),
     .busy(trace_busy)
   );
 
@@ -454,9 +536,16 @@ module vit_dec #(
     assert (~(job_start & ~next_bypass) | start_select);
     assert (~(step_fire & ~(job_start & ~next_bypass)) | ~start_select);
     assert (~(job_end & cm_rvalid));
+    assert (~(snap_load & cm_rvalid));
+  end
+
+  // a snapshot is taken and saved before the job ends and before the next start metrics load
+  always @(posedge clk) begin
+    assert (~(job_end & snap_owed));
+    assert (~(load_begin & ((metric_state == METRIC_SNAP) | snap_owed)));
   end
 
   assign busy = decode_run | next_valid | trace_busy | cm_req | (metric_state == METRIC_END) | (metric_state == METRIC_LOAD)
-              | (|write_pending) | s0_men | s1_men;
+              | (metric_state == METRIC_SNAP) | (|write_pending) | s0_men | s1_men;
 
 endmodule

@@ -2,7 +2,7 @@ module vit_metric_bank (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic         end_load,
+  input  logic         capture,
   input  logic [639:0] end_metrics,
   input  logic         word_load,
   input  logic [4:0]   word_index,
@@ -22,7 +22,7 @@ module vit_metric_bank (
 
     clk_gate u_gate (
       .clk(clk),
-      .en(end_load | (word_load & (word_index == 5'(w)))),
+      .en(capture | (word_load & (word_index == 5'(w)))),
       .test_en(test_mode),
       .gclk(word_clock)
     );
@@ -30,8 +30,8 @@ module vit_metric_bank (
     for (genvar k = 0; k < COUNT; k++) begin : g_state
       logic [9:0] metric;
 
-      // A job never ends while start metrics arrive, so the selects take the
-      // registered word_load and stay off the long end_load path.
+      // No capture comes while start metrics arrive, so the selects take the
+      // registered word_load and stay off the long capture path.
       always_ff @(posedge word_clock or negedge rst_n) begin
         if (!rst_n)
           metric <= '0;

@@ -4,8 +4,11 @@ module vit_traceback (
   input  logic        test_mode,
   input  logic        start,
   input  logic [8:0]  start_steps,
+  input  logic [8:0]  start_tokens,
+  input  logic [5:0]  start_discard,
   input  logic [8:0]  start_position,
   input  logic        start_from_zero,
+  input  logic        start_direct,
   input  logic [7:0]  start_tag,
   output logic        ready,
   output logic [4:0]  pair_index,
@@ -22,6 +25,16 @@ module vit_traceback (
   output logic        bit_data,
   output logic        bit_last,
   output logic [7:0]  bit_tag,
+  input  logic        release_space,
+  output logic        release_valid,
+  output logic        release_data,
+  output logic [8:0]  release_index,
+  output logic        release_last,
+  output logic [7:0]  release_tag,
+  output logic        state_valid,
+  output logic [5:0]  state_value,
+  output logic        state_empty,
+  output logic [7:0]  state_tag,
   output logic        busy
 );
 
@@ -37,10 +50,12 @@ module vit_traceback (
 
   phase_t      phase;
   logic        admit;
+  logic        buffer_admit;
   logic [8:0]  tokens;
   logic [2:0]  flight_valid;
   logic [2:0]  flight_bank;
   logic [2:0]  flight_last;
+  logic [2:0]  flight_release;
   logic        arrive;
   logic [5:0]  trace_state;
   logic [63:0] decisions;
@@ -48,6 +63,16 @@ module vit_traceback (
   logic [8:0]  write_index;
   logic        write_side;
   logic [DEPTH-1:0] buffer;
+
+  // job being traced
+  logic        begin_job;
+  logic        job_empty;
+  logic        trace_direct;
+  logic        trace_empty;
+  logic [7:0]  trace_tag;
+  logic [5:0]  admit_skip;
+  logic        word_end;
+  logic [8:0]  arrive_index;
 
   logic        fetch_valid;
   logic        fetch_last;
@@ -76,9 +101,11 @@ module vit_traceback (
   logic [8:0]  out_left;
   logic        out_load;
 
-  assign ready = (phase == IDLE) & ~slot_busy[write_side];
-  assign busy = (phase != IDLE) | (|slot_busy) | bit_valid;
+  assign ready = (phase == IDLE) & (start_direct | ~slot_busy[write_side]);
+  assign busy = (phase != IDLE) | (|slot_busy) | bit_valid | release_valid | state_valid;
   assign unread = tokens;
+  assign begin_job = (phase == IDLE) & start;
+  assign job_empty = start_tokens <= {3'd0, start_discard};
 
   // phase sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,15 +114,17 @@ module vit_traceback (
     end else begin
       case (phase)
         IDLE:
-          if (start & start_from_zero)
+          if (start & start_from_zero & ~job_empty)
             phase <= TRACE;
-          else if (start)
+          else if (start & ~start_from_zero)
             phase <= SEARCH;
         SEARCH:
           if (pair_index == 5'd31)
             phase <= SEARCH_WAIT;
         SEARCH_WAIT:
-          if (search_done)
+          if (search_done & trace_empty)
+            phase <= IDLE;
+          else if (search_done)
             phase <= TRACE;
         TRACE:
           if (admit & (tokens == 9'd1))
@@ -152,11 +181,36 @@ module vit_traceback (
     end
   end
 
+  // job fields for the trace and the start state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_direct <= 1'b0;
+      trace_empty <= 1'b0;
+      trace_tag <= '0;
+      state_valid <= 1'b0;
+    end else begin
+      if (begin_job) begin
+        trace_direct <= start_direct;
+        trace_empty <= job_empty;
+        trace_tag <= start_tag;
+      end
+      state_valid <= (begin_job & start_from_zero) | search_done;
+    end
+  end
+
+  assign state_value = trace_state;
+  assign state_empty = trace_empty;
+  assign state_tag = trace_tag;
+
   // A token is one survivor read and one decoded bit, back three cycles later through the port
-  // register and the bank. It is admitted only while the reversal buffer has room for its bit,
-  // counting bits in flight and the unsent bits of the job before, so a read never waits for the
-  // buffer and the two jobs never overlap in it.
-  assign admit = (phase == TRACE) & (occupancy != 9'(DEPTH));
+  // register and the bank. In forward order it is admitted only while the reversal buffer has room
+  // for its bit, counting bits in flight and the unsent bits of the job before, so a read never
+  // waits for the buffer and the two jobs never overlap in it. In traceback order the packet unit
+  // takes every bit, and a bit that ends a packet word is admitted only while the word ahead of it
+  // has left for the memory.
+  assign word_end = (admit_skip == 6'd0) & (tokens[4:0] == 5'd1);
+  assign admit = (phase == TRACE) & (trace_direct ? (~word_end | release_space) : (occupancy != 9'(DEPTH)));
+  assign buffer_admit = admit & ~trace_direct;
   assign read_request = admit & (tokens != 9'd1);
   assign arrive = flight_valid[2];
   assign decisions = flight_bank[2] ? s1_dout : s0_dout;
@@ -166,27 +220,55 @@ module vit_traceback (
       tokens <= '0;
       read_position <= '0;
       base_position <= '0;
+      admit_skip <= '0;
       flight_valid <= '0;
       flight_bank <= '0;
       flight_last <= '0;
+      flight_release <= '0;
       trace_state <= '0;
     end else begin
       flight_valid <= {flight_valid[1:0], admit};
       flight_bank <= {flight_bank[1:0], read_position[0]};
       flight_last <= {flight_last[1:0], tokens == 9'd1};
-      if (phase == IDLE && start) begin
-        tokens <= start_steps;
-        read_position <= start_position;
+      flight_release <= {flight_release[1:0], admit_skip == 6'd0};
+      if (begin_job) begin
+        tokens <= job_empty ? 9'd0 : start_tokens;
+        read_position <= start_position - start_steps + start_tokens;
         base_position <= start_position - start_steps + 9'd1;
+        admit_skip <= start_discard;
         trace_state <= '0;
       end else if (admit) begin
         tokens <= tokens - 9'd1;
         read_position <= read_position - 9'd1;
+        if (admit_skip != 6'd0)
+          admit_skip <= admit_skip - 6'd1;
       end
       if (search_done)
         trace_state <= pair_better ? pair_state : best_state;
       else if (arrive)
         trace_state <= {decisions[trace_state], trace_state[5:1]};
+    end
+  end
+
+  // decoded bits in traceback order, the newest discarded, with their step in the job
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_index <= '0;
+      release_valid <= 1'b0;
+      release_data <= 1'b0;
+      release_index <= '0;
+      release_last <= 1'b0;
+      release_tag <= '0;
+    end else begin
+      if (begin_job)
+        arrive_index <= start_tokens - 9'd1;
+      else if (arrive)
+        arrive_index <= arrive_index - 9'd1;
+      release_valid <= arrive & trace_direct & flight_release[2];
+      release_data <= trace_state[0];
+      release_index <= arrive_index;
+      release_last <= flight_last[2];
+      release_tag <= trace_tag;
     end
   end
 
@@ -203,16 +285,16 @@ module vit_traceback (
       slot_tag[0] <= '0;
       slot_tag[1] <= '0;
     end else begin
-      occupancy <= occupancy + 9'(admit) - 9'(out_load);
-      if (phase == IDLE && start) begin
+      occupancy <= occupancy + 9'(buffer_admit) - 9'(out_load);
+      if (begin_job & ~start_direct) begin
         write_index <= write_side ? 9'(DEPTH - 1) : 9'd0;
         slot_busy[write_side] <= 1'b1;
         slot_steps[write_side] <= start_steps;
         slot_tag[write_side] <= start_tag;
-      end else if (arrive) begin
+      end else if (arrive & ~trace_direct) begin
         write_index <= write_side ? write_index - 9'd1 : write_index + 9'd1;
       end
-      if (arrive & flight_last[2]) begin
+      if (arrive & flight_last[2] & ~trace_direct) begin
         slot_done[write_side] <= 1'b1;
         write_side <= ~write_side;
       end
@@ -229,7 +311,7 @@ module vit_traceback (
 
     clk_gate u_gate (
       .clk(clk),
-      .en(arrive & (write_index[8:4] == 5'(g))),
+      .en(arrive & ~trace_direct & (write_index[8:4] == 5'(g))),
       .test_en(test_mode),
       .gclk(group_clock)
     );
@@ -282,6 +364,12 @@ module vit_traceback (
         bit_valid <= 1'b0;
       end
     end
+  end
+
+  // forward jobs go through the buffer whole, and a released run ends on step 0
+  always @(posedge clk) begin
+    assert (~(begin_job & ~start_direct & ((start_discard != 6'd0) | (start_tokens != start_steps))));
+    assert (~(release_valid & release_last & (release_index != 9'd0)));
   end
 
 endmodule
