@@ -5,7 +5,7 @@ RTL := $(addprefix $(ROOT)/rtl/,vit_dec.sv vit_acs.sv vit_metric_bank.sv vit_tra
 BENCH := $(addprefix $(HERE),clk_gate_model.sv survivor_ram_model.sv tb_vit_dec.sv)
 UNITS := 16 32 64
 SEED ?= 1
-JOBS ?= 24
+JOBS ?= 40
 RUNS := $(foreach n,$(UNITS),$(BUILD)/n$(n)/stress.log $(BUILD)/n$(n)/throughput.log)
 
 .PHONY: test lint negative clean
