@@ -759,11 +759,18 @@ module hostlink_tb;
     expect_done_dropped();
     set_flags(1'b1, 1'b0);
 
-    // host reset while the host receives a datapath packet and a report
+    // host reset while the host receives a datapath packet and a report; datapath packets are
+    // taken and dropped while the host side is down, so the channels behind them go on
     $display("phase: host reset in a transmit packet");
     wait_mid_packet(8'h13, 6, 4);
     host_pad_n = 1'b0;
-    #1000000;
+    repeat (20) host_cycle();
+    begin
+      int seq_in_reset;
+      seq_in_reset = dp_seq;
+      #1000000;
+      if (dp_seq - seq_in_reset < 3) fail($sformatf("%0d datapath packets taken during a host reset", dp_seq - seq_in_reset));
+    end
     release_host();
     wait_mid_packet(8'h70, 20, 10);
     host_pad_n = 1'b0;
