@@ -587,5 +587,7 @@ The reference model in ``model/`` is bit-exact to this specification. It generat
      - Every register, bad packets, back-to-back packets, reads while a BIST report holds the link, a core reset during a report, and the output timing in test mode.
    * - ``test=low_snr``
      - Option 1 MCS5 and MCS6 and option 2 MCS4 at an SNR where the payloads decode with errors. The expected bytes are the model receiver's own, so the run checks the datapath bit for bit.
+   * - ``test=release_window``
+     - Short frames at option 2 MCS0 (four symbols, fewer than the window, with the tail across a symbol boundary), option 1 MCS6 (a last packet of 334 bits), option 1 MCS1 and option 2 MCS4, with noise on the tones that carry the coded bits of the last three trellis steps of every payload symbol. The expected bytes are the transmitted PSDU. Decoded with the earlier rule, which sent each symbol's bits at once, every channel has wrong PSDU bits.
 
-Project tests outside the bench cover the workload at ``ACS_UNITS`` 16 and 64, a model test in which the bits released in pass 3 equal those of one continuous decoding of the same soft values traced back at each symbol end, the BIST with a faulty macro model on every macro type and port, unit tests of the FFT, the decoder, the datapath, the front end and the host link, the model's own tests, a scan flush through every chain and a four-state reset simulation of the final netlist.
+Project tests outside the bench cover the workload at ``ACS_UNITS`` 16 and 64, a model test in which the bits released in pass 3 equal those of one continuous decoding of the same soft values traced back at each symbol end, a model test in which the release rule has fewer bit errors than the earlier rule at option 2 MCS0 and option 1 MCS6, the BIST with a faulty macro model on every macro type and port, unit tests of the FFT, the decoder, the datapath, the front end and the host link, the model's own tests, a scan flush through every chain and a four-state reset simulation of the final netlist.

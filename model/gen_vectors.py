@@ -14,7 +14,10 @@ their payloads decode with errors, and the chip must send the model's own
 decoded bytes, which are the same for every checked search start and restart
 delay. The decoder_edges run is also chosen so that its bytes change when the
 decoder starts state 30 at 72 instead of 64, or saturates inner I soft values
-of 16-QAM above 13 instead of 15.
+of 16-QAM above 13 instead of 15. The release_window run has noise on the
+tones of the last trellis steps of every payload symbol and is kept only if
+the earlier release rule, which sent each symbol's bits at once, decodes a
+PSDU bit wrong on every channel.
 
 Files beyond the bench's fixed set:
     meta.hex   0: event slot (core_reset: core_rst_n_i falls; bist_packet: the
@@ -22,7 +25,8 @@ Files beyond the bench's fixed set:
                the access after the reset (core_reset: read and its expected
                data; host_reset: write, then read back), 3: smp.hex lines;
                low_snr: 0 PSDU bytes that the model decodes wrong, 1 PSDU
-               bytes in all, 2 wrong PSDU bits
+               bytes in all, 2 wrong PSDU bits; release_window: 0 PSDU bits
+               that the earlier release rule decodes wrong, 1 PSDU bits in all
     host.hex   regs only, the host traffic after cfg.hex, one step a line:
                [19:16] op, [15:0] argument; op 0 sends byte [7:0] with
                host_rx_valid_i high (consecutive op 0 lines form one packet),
@@ -74,6 +78,10 @@ INNER_KNEE_CHANGED = 13
 # SETTLE, to keep the run short. The checked search starts still cover the BIST.
 EDGE_SETTLE = 560
 
+# the release run puts noise on the tones of the last trellis steps of each
+# payload symbol
+END_STEPS = 3
+
 REG_ID = 0x00
 REG_CHAN_EN = 0x01
 REG_OPTION = 0x02
@@ -95,9 +103,9 @@ def links(snr_db=(SNR_DB,) * 4):
             for snr, link in zip(snr_db, LINKS)]
 
 
-def config(options=(1, 1, 1, 1), soft_shift=SOFT_SHIFT, blank_thr=BLANK_THR):
+def config(options=(1, 1, 1, 1), soft_shift=SOFT_SHIFT, blank_thr=BLANK_THR, release="window"):
     return rx.Config(option=options, soft_shift=soft_shift, blank_thr=blank_thr,
-                     stf_thr=STF_THR)
+                     stf_thr=STF_THR, release=release)
 
 
 def cfg_writes(options, chan_en=0xF):
@@ -121,8 +129,9 @@ def frame_packets(channel_number, frame):
     rate = frame.rate
     bits = [(byte >> i) & 1 for byte in frame.psdu for i in range(8)]
     for index in range(frame.payload_symbols):
-        chunk = bits[index * rate.dbps:(index + 1) * rate.dbps]
-        out.append(packets.symbol_data(channel_number, index, chunk,
+        first, end = rx.released_steps(index, frame.payload_symbols, rate.dbps,
+                                       rx.release_window(rate), len(bits))
+        out.append(packets.symbol_data(channel_number, index, bits[first:end],
                                        index == frame.payload_symbols - 1))
     return out
 
@@ -180,11 +189,13 @@ def first_t0(results):
             for c in range(4)]
 
 
-def build_frames(run, seed, options, segments_of, slots_of, align=False):
+def build_frames(run, seed, options, segments_of, slots_of, align=False, link_list=None,
+                 accept=None):
     """Search realizations from seed until every check decodes exactly.
 
     With align, each channel is delayed until the model detects the same t0
-    on all four, so their symbols end 25 cycles apart.
+    on all four, so their symbols end 25 cycles apart. A realization must
+    also pass accept(stream, segments), when given.
     """
     cfg = config(options)
     checks = [(0, delay, cfg) for delay in RESTART_DELAYS]
@@ -199,8 +210,8 @@ def build_frames(run, seed, options, segments_of, slots_of, align=False):
             rng = np.random.default_rng(seed + attempt)
             segments = segments_of(rng)
             placements = [p for segment in segments for p in segment.placements]
-            stream, _truth = channel.build_stream(slots_of(segments), placements, links(), RMS, rng,
-                                                 shifts)
+            stream, _truth = channel.build_stream(slots_of(segments), placements,
+                                                 link_list or links(), RMS, rng, shifts)
             want = expected_segments(segments)
             got, nominal = decode_segments(stream, cfg, segments, 0, RESTART_DELAYS[0])
             t0 = first_t0(nominal)
@@ -210,6 +221,8 @@ def build_frames(run, seed, options, segments_of, slots_of, align=False):
             if max(abs(shift) for shift in shifts) > 32:
                 break
         if got != want or (align and len(set(t0)) != 1):
+            continue
+        if accept is not None and not accept(stream, segments):
             continue
         if all(decode_segments(stream, check_cfg, segments, offset, delay)[0] == want
                for offset, delay, check_cfg in checks[1:]):
@@ -612,6 +625,93 @@ def run_decoder_edges():
     return run
 
 
+# release of decoded bits
+
+def symbol_end_tones(rate, steps):
+    """Data tones that carry the coded bits of a symbol's last trellis steps."""
+    data = tx.data_tones(rate.option)
+    table = tx.interleave_table(rate)
+    effective = rate.data_tones // rate.repeat
+    tones = set()
+    for k, (step, _branch) in enumerate(tx.kept_positions(rate.dbps, rate.rate)):
+        if step >= rate.dbps - steps:
+            tone = table[k] // rate.bpsc
+            tones.update(data[tone + copy * effective] for copy in range(rate.repeat))
+    return sorted(tones)
+
+
+def noisy_symbol_ends(frame, rng, steps, level):
+    """Add noise to the tones of the last steps of every payload symbol."""
+    tones = symbol_end_tones(frame.rate, steps)
+    active = tx.active_tones(frame.option)
+    for index in range(frame.payload_symbols):
+        first = tx.STF_LENGTH + tx.SLOT * (2 + tx.HEADER_SYMBOLS[frame.option] + index)
+        noise = rng.standard_normal(len(tones)) + 1j * rng.standard_normal(len(tones))
+        values = dict.fromkeys(active, 0)
+        values.update(zip(tones, level * noise / np.sqrt(2)))
+        frame.samples[first:first + tx.SLOT] += tx.slot_samples(values)
+    return frame
+
+
+def psdu_bits(packet_list):
+    bits = []
+    for packet in packet_list:
+        if packet[0] >> 4 in (1, 2):
+            count = packet[2] << 8 | packet[3]
+            bits += [(byte >> k) & 1 for byte in packet[4:] for k in range(8)][:count]
+    return bits
+
+
+def psdu_bit_errors(want, got):
+    """Wrong PSDU bits of a frame's packets, whatever the split into packets."""
+    sent = psdu_bits(want)
+    received = psdu_bits(got)
+    return sum(x != y for x, y in zip(sent, received)) + abs(len(sent) - len(received))
+
+
+def run_release_window():
+    """Frames that the symbol rule decodes wrong and the window rule right."""
+    run = Run("release_window")
+    options = (2, 1, 1, 2)
+
+    # option, mcs, length, noise level against a data point of unit power
+    # Channel 0 sends four symbols at option 2 MCS0, fewer than the window,
+    # with the tail across the boundary of the last two. Channel 1 fills the
+    # largest packet but two bits (334 bits at option 1 MCS6). Channel 2 has
+    # short symbols at rate 1/2 (D = 24) and channel 3 at rate 3/4 (D = 72).
+    # The levels grow with the repetition and shrink with the constellation.
+    plan = ((2, 0, 2, 3.0), (1, 6, 71, 0.5), (1, 1, 10, 4.0), (2, 4, 20, 1.0))
+
+    def segments_of(rng):
+        frames = []
+        for c, (option, mcs, length, level) in enumerate(plan):
+            frame = tx.build_frame(option, mcs, psdu(rng, length), c)
+            frames.append((c, EDGE_SETTLE + 7 * c, noisy_symbol_ends(frame, rng, END_STEPS, level)))
+        return [Segment(SEARCH_STARTS[0], frames)]
+
+    def old_rule_fails(stream, segments):
+        got, _ = decode_segments(stream, config(options, release="symbol"), segments, 0,
+                                 RESTART_DELAYS[0])
+        want = expected_segments(segments)
+        return all(len(got[c]) == 1 and got[c][0][0] == want[c][0][0]
+                   and len(got[c][0]) == len(want[c][0])
+                   and psdu_bit_errors(want[c][0], got[c][0]) > 0 for c in range(4))
+
+    run.slots_of = lambda segments: 4 * (frame_end(segments) + TAIL)
+    end_links = [channel.Link(snr_db=SNR_DB) for _ in range(4)]
+    segments, results = build_frames(run, 9000, options, segments_of, run.slots_of,
+                                     link_list=end_links, accept=old_rule_fails)
+    run.cfg = cfg_writes(options)
+    run.misc = [packets.bist_report()]
+    finish_frame_run(run, segments, results, [True])
+    old, _ = decode_segments(run.stream, config(options, release="symbol"), segments, 0,
+                             RESTART_DELAYS[0])
+    want = expected_segments(segments)
+    run.meta[0] = sum(psdu_bit_errors(want[c][0], old[c][0]) for c in range(4))
+    run.meta[1] = sum(8 * len(frame.psdu) for _c, _first, frame in segments[0].placements)
+    return run
+
+
 # register run
 
 CORE_RESET_CYCLES = 50
@@ -820,6 +920,7 @@ RUNS = {
     "regs": run_regs,
     "low_snr": run_low_snr,
     "decoder_edges": run_decoder_edges,
+    "release_window": run_release_window,
 }
 
 

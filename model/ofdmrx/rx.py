@@ -9,6 +9,10 @@ n mod 4 in slot n. search_start is the per-channel sample index at which the
 STF search starts (the end of the power-on BIST), and restart_delay the number
 of per-channel samples between the last stored sample of a frame and the
 restart of the search, which in the chip depends on the pass schedule.
+
+Config(release="symbol") decodes with the earlier rule, in which pass 3 sent
+every bit of its own symbol at once, for comparison with the chip's rule
+(release="window").
 """
 
 import numpy as np
@@ -41,12 +45,15 @@ def transform(re, im, inverse):
 
 class Config:
     def __init__(self, option=(1, 1, 1, 1), soft_shift=13, blank_thr=12, stf_thr=36,
-                 chan_en=0xF):
+                 chan_en=0xF, release="window"):
+        if release not in ("window", "symbol"):
+            raise ValueError(f"unknown release rule {release!r}")
         self.option = tuple(option)
         self.soft_shift = soft_shift
         self.blank_thr = blank_thr
         self.stf_thr = stf_thr
         self.chan_en = chan_en
+        self.release = release
 
 
 class Tones:
@@ -211,23 +218,104 @@ def best_state(metrics):
     return best
 
 
-def viterbi(pairs, start_metrics, from_zero):
-    """Decoded bits and end metrics of one job."""
+def add_compare_select(pairs, start_metrics, snapshot_step=None):
+    """Decisions of every step, the metrics after snapshot_step steps, and the end metrics."""
     metrics = start_metrics.copy()
     decisions = np.zeros((len(pairs), 64), dtype=bool)
+    snapshot = None
     for n, (soft_a, soft_b) in enumerate(pairs):
+        if n == snapshot_step:
+            snapshot = metrics.copy()
         cost_a = np.where(_OUT[:, :, 0] == 1, 15 - soft_a, 15 + soft_a)
         cost_b = np.where(_OUT[:, :, 1] == 1, 15 - soft_b, 15 + soft_b)
         candidate = (metrics[_PRED] + cost_a + cost_b) & MASK10
         upper = ((candidate[:, 1] - candidate[:, 0]) & MASK10) >= 512
         metrics = np.where(upper, candidate[:, 1], candidate[:, 0])
         decisions[n] = upper
-    state = 0 if from_zero else best_state(metrics)
-    bits = np.zeros(len(pairs), dtype=np.int64)
-    for n in range(len(pairs) - 1, -1, -1):
+    if snapshot_step == len(pairs):
+        snapshot = metrics.copy()
+    return decisions, snapshot, metrics
+
+
+def traceback(decisions, state, last=None):
+    """Bits of steps 0 to last, traced back from state after step last."""
+    last = len(decisions) - 1 if last is None else last
+    bits = np.zeros(last + 1, dtype=np.int64)
+    for n in range(last, -1, -1):
         bits[n] = state & 1
         state = (state >> 1) | (32 if decisions[n, state] else 0)
-    return bits, metrics
+    return bits
+
+
+def viterbi(pairs, start_metrics, from_zero):
+    """Decoded bits and end metrics of one job of passes 1 and 2."""
+    decisions, _, metrics = add_compare_select(pairs, start_metrics)
+    state = 0 if from_zero else best_state(metrics)
+    return traceback(decisions, state), metrics
+
+
+# release of decoded bits
+
+def release_window(rate):
+    return 36 if rate.rate == 2 else 54
+
+
+def released_steps(index, count, dbps, window, total_bits):
+    """First and end trellis step of the PSDU bits in payload symbol index's packet."""
+    first = max(0, index * dbps - window)
+    end = total_bits if index == count - 1 else max(0, (index + 1) * dbps - window)
+    return min(first, total_bits), min(end, total_bits)
+
+
+class Release:
+    def __init__(self, first, bits, start_state, metrics):
+        self.first = first
+        self.bits = bits
+        self.start_state = start_state
+        self.metrics = metrics
+
+
+class Trellis:
+    """Pass 3 of one trellis: metric snapshot, soft history and release.
+
+    A window of 0 gives the earlier rule, a job of the symbol's own steps that
+    releases all of them.
+    """
+
+    def __init__(self, window):
+        self.window = window
+        self.decoded = 0
+        self.snapshot = None
+        self.history = np.zeros((0, 2), dtype=np.int64)
+
+    def job(self, pairs, tail_end=None):
+        """Pass 3 of the next symbol from its soft pairs.
+
+        tail_end is the trellis step of the last tail step in the trellis's
+        last symbol. The traceback then starts from state 0 there, and every
+        bit not yet released is returned up to it.
+        """
+        replay = min(self.window, self.decoded)
+        job_first = self.decoded - replay
+        start = zero_start() if self.decoded <= self.window else self.snapshot
+        steps = np.concatenate([self.history, np.asarray(pairs, dtype=np.int64)])
+        length = len(steps)
+        released = max(0, length - self.window)
+        decisions, snapshot, metrics = add_compare_select(steps, start,
+                                                          released if released else None)
+
+        if tail_end is None:
+            state = best_state(metrics)
+            bits = traceback(decisions, state)[:released]
+        else:
+            state = 0
+            bits = traceback(decisions, state, tail_end - job_first)
+
+        if released:
+            self.snapshot = snapshot
+        self.history = steps[length - min(self.window, length):]
+        self.decoded += len(pairs)
+        return Release(job_first, bits, state, metrics)
 
 
 # reconstruction
@@ -374,6 +462,7 @@ class ChannelReceiver:
         frame.h = h
 
         # header
+        trellis = Trellis(self.window_steps(header_rate))
         metrics = zero_start()
         history = 0
         header = []
@@ -387,10 +476,12 @@ class ChannelReceiver:
                                    zero_start() if index == 0 else metrics, last, history,
                                    self.passes, self.rebuild_blanked)
             symbol.slot = slot
+            symbol.release = self.third_pass(trellis, symbol,
+                                             header_count * header_rate.dbps - 1 if last else None)
             frame.symbols.append(symbol)
             metrics = symbol.metrics
-            history = next_history(history, symbol.bits[-1])
-            header += [int(b) for b in symbol.bits[-1]]
+            history = symbol.release.start_state
+            header += [int(b) for b in symbol.release.bits]
         frame.header_bits = header
         ok, mcs, length, seed_index = tx.parse_header(header)
         frame.header_ok = ok
@@ -406,6 +497,8 @@ class ChannelReceiver:
         count = tx.payload_symbols(length, rate)
         scramble = tx.pn9(tx.SEEDS[seed_index], count * rate.dbps)
         total_bits = 8 * length
+        trellis = Trellis(self.window_steps(rate))
+        flush = self.config.release == "window"
         history = 0
         frame.payload_slots = []
         for index in range(count):
@@ -413,22 +506,34 @@ class ChannelReceiver:
             stored = window()
             if stored is None:
                 return frame
+            final = index == count - 1
             symbol = decode_symbol(stored, h, tones, rate, shift,
                                    zero_start() if index == 0 else metrics, False, history,
                                    self.passes, self.rebuild_blanked)
             symbol.slot = slot
+            symbol.release = self.third_pass(trellis, symbol,
+                                             total_bits + 5 if final and flush else None)
             frame.symbols.append(symbol)
             frame.payload_slots.append(slot)
             metrics = symbol.metrics
-            bits = symbol.bits[-1]
-            history = next_history(history, bits)
-            first = index * rate.dbps
-            last = min(first + rate.dbps, total_bits)
-            data = bits[:max(last - first, 0)] ^ scramble[first:first + max(last - first, 0)]
-            final = index == count - 1
+            history = symbol.release.start_state
+            first = symbol.release.first
+            end = min(first + len(symbol.release.bits), total_bits)
+            data = symbol.release.bits[:max(end - first, 0)] ^ scramble[first:max(end, first)]
             frame.packets.append(packets.symbol_data(self.channel, index, data, final))
         frame.complete = True
         return frame
+
+    def window_steps(self, rate):
+        return release_window(rate) if self.config.release == "window" else 0
+
+    @staticmethod
+    def third_pass(trellis, symbol, tail_end):
+        """The pass 3 job with its replay, checked against the pass's own end metrics."""
+        release = trellis.job(symbol.pairs[-1], tail_end)
+        if not np.array_equal(release.metrics, symbol.metrics):
+            raise AssertionError("the pass 3 replay did not repeat the previous symbol's metrics")
+        return release
 
 
 class StreamResult:

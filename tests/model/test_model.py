@@ -124,15 +124,23 @@ def test_clean_frame_decodes(option, mcs):
     frames = receiver.run(100, 40)
     bits = [(byte >> k) & 1 for byte in frame.psdu for k in range(8)]
     expected = [packets.frame_header(0, mcs, len(frame.psdu), mcs % 4)]
+    steps = frame.rate.dbps
+    window = 36 if frame.rate.rate == 2 else 54
+    sent = 0
     for index in range(frame.payload_symbols):
-        chunk = bits[index * frame.rate.dbps:(index + 1) * frame.rate.dbps]
-        expected.append(packets.symbol_data(0, index, chunk, index == frame.payload_symbols - 1))
+        if index == frame.payload_symbols - 1:
+            count = len(bits) - sent
+        else:
+            count = max(0, (index + 1) * steps - window) - max(0, index * steps - window)
+        expected.append(packets.symbol_data(0, index, bits[sent:sent + count],
+                                            index == frame.payload_symbols - 1))
+        sent += count
     assert frames[0].packets == expected
 
 
 # generated runs
 
-EXACT_RUNS = ["workload", "opt2_low", "opt1_mix", "host_reset"]
+EXACT_RUNS = ["workload", "opt2_low", "opt1_mix", "host_reset", "release_window"]
 
 
 @pytest.mark.parametrize("name", EXACT_RUNS)
@@ -180,6 +188,25 @@ def test_low_snr_meta_counts_wrong_bytes():
         wrong += sum(x != y for a, b in zip(sent, got) for x, y in zip(a[4:], b[4:]))
     assert read_hex(CASES / "low_snr" / "meta.hex") == run.meta
     assert 0 < wrong == run.meta[0] < run.meta[1]
+
+
+def test_release_window_run_defeats_symbol_rule():
+    import gen_vectors
+
+    folder = CASES / "release_window"
+    config = read_config(folder)
+    config.release = "symbol"
+    result = rx.receive(read_stream(folder), config, (300,) * 4, 80)
+    wrong = 0
+    total = 0
+    for c in range(4):
+        got = [p for frame in result.channels[c].frames for p in frame.packets]
+        want = read_packets(folder / f"exp_ch{c}.hex")
+        errors = gen_vectors.psdu_bit_errors(want, got)
+        assert got[0] == want[0] and errors > 0
+        wrong += errors
+        total += len(gen_vectors.psdu_bits(want))
+    assert read_hex(folder / "meta.hex")[:2] == [wrong, total]
 
 
 def payload_bit_errors(result, expected):
