@@ -103,7 +103,8 @@
       "+test=bist_packet",
       "+test=regs",
       "+test=low_snr",
-      "+test=decoder_edges"
+      "+test=decoder_edges",
+      "+test=release_window"
     ]
   },
   "spec": "doc/specification.rst",

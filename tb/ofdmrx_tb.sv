@@ -15,7 +15,7 @@ module ofdmrx_tb;
   localparam real OUTPUT_VALID_NS = 15.0;
   localparam real SCAN_PERIOD_NS = 40.0;
   localparam real SCAN_MODE_NS = 4000.0;
-  localparam int MAX_BIT_COUNT = 288;
+  localparam int MAX_BIT_COUNT = 336;
   localparam int ERROR_LIMIT = 30;
   localparam real ERROR_GRACE_NS = 200000.0;
   localparam real WATCHDOG_MARGIN_NS = 300000.0;
@@ -1088,7 +1088,7 @@ module ofdmrx_tb;
     for (int i = 0; i < 4; i++) meta[i] = '0;
     reset_shadow();
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!(test_name inside {"workload", "opt2_low", "opt1_mix", "core_reset", "host_reset", "bist_packet", "regs", "low_snr", "decoder_edges"})) begin
+    if (!(test_name inside {"workload", "opt2_low", "opt1_mix", "core_reset", "host_reset", "bist_packet", "regs", "low_snr", "decoder_edges", "release_window"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
