@@ -225,6 +225,8 @@ module pass_sched #(
   // decoder
   logic vit_job_valid;
   logic vit_job_ready;
+  logic head_valid_q;
+  logic [1:0] head_q;
   logic job_loaded;
   logic head_settled;
   logic [1:0] job_chan;
@@ -877,30 +879,41 @@ module pass_sched #(
   logic job_gclk;
 
   always_comb begin
-    third_now = (pass[dec_head] == 2'd3);
-    window_now = ((use_mcs[dec_head] == 3'd4) || (use_mcs[dec_head] == 3'd6)) ? 6'd54 : 6'd36;
-    replay_now = third_now ? replay[dec_head] : 6'd0;
-    steps_now = 9'(replay_now) + steps[dec_head];
-    tokens_now = (third_now && last_payload[dec_head]) ? 9'(replay_now) + left[dec_head][8:0] : steps_now;
-    if (!third_now || last_header[dec_head]) begin
+    third_now = (pass[head_q] == 2'd3);
+    window_now = ((use_mcs[head_q] == 3'd4) || (use_mcs[head_q] == 3'd6)) ? 6'd54 : 6'd36;
+    replay_now = third_now ? replay[head_q] : 6'd0;
+    steps_now = 9'(replay_now) + steps[head_q];
+    tokens_now = (third_now && last_payload[head_q]) ? 9'(replay_now) + left[head_q][8:0] : steps_now;
+    if (!third_now || last_header[head_q]) begin
       discard_now = 6'd0;
-    end else if (last_payload[dec_head]) begin
+    end else if (last_payload[head_q]) begin
       discard_now = 6'd6;
     end else begin
       discard_now = window_now;
     end
     snap_save_now = third_now && (steps_now > 9'(window_now));
-    snap_load_now = third_now && snap[dec_head];
-    zero_now = third_now ? !snap[dec_head] : (first_header[dec_head] || first_payload[dec_head]);
-    tb_zero_now = last_header[dec_head] || (third_now && last_payload[dec_head]);
-    direct_now = third_now && !last_header[dec_head];
+    snap_load_now = third_now && snap[head_q];
+    zero_now = third_now ? !snap[head_q] : (first_header[head_q] || first_payload[head_q]);
+    tb_zero_now = last_header[head_q] || (third_now && last_payload[head_q]);
+    direct_now = third_now && !last_header[head_q];
   end
 
-  // The job is registered off the slot decode and taken once the head has stayed for a cycle. A
-  // waiting channel's state does not change, so the registered job is that of the take.
+  // The head and then its job are registered, to keep the queue and the slot decode apart, and
+  // the job is taken once the head has stayed for two cycles. A waiting channel's state does not
+  // change, so the registered job is that of the take.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      head_q <= '0;
+    end else begin
+      head_valid_q <= dec_head_valid;
+      head_q <= dec_head;
+    end
+  end
+
   clk_gate u_gate_job (
     .clk(clk),
-    .en(dec_head_valid),
+    .en(head_valid_q),
     .test_en(test_mode),
     .gclk(job_gclk)
   );
@@ -922,10 +935,10 @@ module pass_sched #(
       job_tb_zero <= 1'b0;
       job_direct <= 1'b0;
     end else begin
-      job_chan <= dec_head;
-      job_pass <= pass[dec_head];
-      job_opt <= opt[dec_head];
-      job_mcs <= use_mcs[dec_head];
+      job_chan <= head_q;
+      job_pass <= pass[head_q];
+      job_opt <= opt[head_q];
+      job_mcs <= use_mcs[head_q];
       job_steps <= steps_now;
       job_tokens <= tokens_now;
       job_discard <= discard_now;
@@ -943,7 +956,7 @@ module pass_sched #(
     if (!rst_n) begin
       job_loaded <= 1'b0;
     end else begin
-      job_loaded <= dec_head_valid;
+      job_loaded <= head_valid_q;
     end
   end
 
@@ -951,8 +964,9 @@ module pass_sched #(
   assign vit_job_valid = dec_head_valid && dec_ready[dec_head] && deint_job_ready && head_settled;
 
   always @(posedge clk) begin
+    assert (!(vit_take && (head_q != dec_head)));
     assert (!(vit_take && ({job_pass, job_opt, job_mcs, job_steps, job_tokens, job_discard, job_window, job_replay} !=
-                           {pass[dec_head], opt[dec_head], use_mcs[dec_head], steps_now, tokens_now, discard_now, window_now, replay_now})));
+                           {pass[head_q], opt[head_q], use_mcs[head_q], steps_now, tokens_now, discard_now, window_now, replay_now})));
     assert (!(vit_take && ({job_zero, job_snap_load, job_snap_save, job_tb_zero, job_direct} !=
                            {zero_now, snap_load_now, snap_save_now, tb_zero_now, direct_now})));
   end

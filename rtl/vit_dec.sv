@@ -539,8 +539,10 @@ module vit_dec #(
     assert (~(snap_load & cm_rvalid));
   end
 
-  // a snapshot is taken and saved before the job ends and before the next start metrics load
+  // a snapshot is taken into a free bank, and saved before the job ends and before the next start
+  // metrics load
   always @(posedge clk) begin
+    assert (~(snap_load & (metric_state != METRIC_FREE)));
     assert (~(job_end & snap_owed));
     assert (~(load_begin & ((metric_state == METRIC_SNAP) | snap_owed)));
   end
