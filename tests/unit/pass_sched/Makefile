@@ -14,7 +14,7 @@ endif
 SOURCES := $(foreach m,$(RTL),$(ROOT)/rtl/$(m).sv) $(FFT_SOURCES) \
            clk_gate_model.sv sram_model.sv sram2p_model.sv tb_pass_sched.sv
 
-RUNS := run-decode run-bist run-load16 run-load32 run-load64 run-stall run-corrupt
+RUNS := run-decode run-bist run-load16 run-load32 run-load64 run-stall run-hold16 run-hold32 run-hold64 run-corrupt
 
 .PHONY: all $(RUNS)
 all: $(RUNS)
@@ -47,6 +47,16 @@ run-load32: $(BUILD)/obj$(FFT)32/Vtb_pass_sched $(BUILD)/load/events.hex
 
 run-load64: $(BUILD)/obj$(FFT)64/Vtb_pass_sched $(BUILD)/load/events.hex
 	$(call run_bench,64,load,load,)
+
+# short third passes right behind long ones, held at their snapshot step
+run-hold16: $(BUILD)/obj$(FFT)16/Vtb_pass_sched $(BUILD)/hold/events.hex
+	$(call run_bench,16,hold,hold,+holds)
+
+run-hold32: $(BUILD)/obj$(FFT)32/Vtb_pass_sched $(BUILD)/hold/events.hex
+	$(call run_bench,32,hold,hold,+holds)
+
+run-hold64: $(BUILD)/obj$(FFT)64/Vtb_pass_sched $(BUILD)/hold/events.hex
+	$(call run_bench,64,hold,hold,+holds)
 
 # a slow host link: packets back up into the channel buffers
 run-stall: $(BUILD)/obj$(FFT)32/Vtb_pass_sched $(BUILD)/load/events.hex

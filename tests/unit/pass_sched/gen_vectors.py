@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Vectors for the pass_sched unit bench, one folder per run.
 
-    python3 gen_vectors.py OUT_DIR RUN      RUN is decode, load or bist
+    python3 gen_vectors.py OUT_DIR RUN      RUN is decode, load, bist or hold
 
 Frames come from the reference model's transmitter. The bench plays the front
 end: it writes each slot's 128-sample window into the sample memory (blanked
 samples as zero words with the flag) and reports the slot after the last one.
-The expected packets are the model's three-pass decode of the same windows.
+The expected packets are the model's three-pass decode of the same windows, with
+the bits that pass 3 releases.
 
 events.hex  one event a line, in cycle order: [87:56] cycle, [55:52] kind
             (1 sample write, 2 slot report, 3 first write of a frame,
@@ -76,7 +77,7 @@ def received(frame, rng, taps, impulse_rate):
 
 
 def model_decode(channel, frame, windows):
-    """Packets and decoded PSDU of one frame from its stored windows."""
+    """Packets and decoded PSDU of one frame from its stored windows, under the release rule."""
     option = frame.option
     tones = rx.Tones(option)
     h = None
@@ -86,16 +87,18 @@ def model_decode(channel, frame, windows):
 
     header_rate = tx.Rate(option, 0)
     count = tx.HEADER_SYMBOLS[option]
+    trellis = rx.Trellis(rx.release_window(header_rate))
     metrics = rx.zero_start()
     history = 0
     header = []
     for index in range(count):
+        last = index == count - 1
         symbol = rx.decode_symbol(windows[2 + index], h, tones, header_rate, SOFT_SHIFT,
-                                  rx.zero_start() if index == 0 else metrics, index == count - 1,
-                                  history)
+                                  rx.zero_start() if index == 0 else metrics, last, history)
+        release = trellis.job(symbol.pairs[-1], count * header_rate.dbps - 1 if last else None)
         metrics = symbol.metrics
-        history = rx.next_history(history, symbol.bits[-1])
-        header += [int(b) for b in symbol.bits[-1]]
+        history = release.start_state
+        header += [int(b) for b in release.bits]
     ok, mcs, length, seed_index = tx.parse_header(header)
     if not ok:
         return [packets.header_error(channel, header)], None, 2 + count
@@ -103,21 +106,24 @@ def model_decode(channel, frame, windows):
     rate = tx.Rate(option, mcs)
     symbols = tx.payload_symbols(length, rate)
     scramble = tx.pn9(tx.SEEDS[seed_index], symbols * rate.dbps)
+    total_bits = 8 * length
+    trellis = rx.Trellis(rx.release_window(rate))
     history = 0
     data = []
     for index in range(symbols):
+        final = index == symbols - 1
         symbol = rx.decode_symbol(windows[2 + count + index], h, tones, rate, SOFT_SHIFT,
                                   rx.zero_start() if index == 0 else metrics, False, history)
+        release = trellis.job(symbol.pairs[-1], total_bits + 5 if final else None)
         metrics = symbol.metrics
-        bits = symbol.bits[-1]
-        REPAIRED[0] += int(np.any(symbol.bits[0] != bits))
+        REPAIRED[0] += int(np.any(symbol.bits[0] != symbol.bits[-1]))
         REPAIRED[1] += 1
-        history = rx.next_history(history, bits)
-        first = index * rate.dbps
-        last = max(min(first + rate.dbps, 8 * length) - first, 0)
-        plain = bits[:last] ^ scramble[first:first + last]
+        history = release.start_state
+        first = release.first
+        end = min(first + len(release.bits), total_bits)
+        plain = release.bits[:max(end - first, 0)] ^ scramble[first:max(end, first)]
         data += [int(b) for b in plain]
-        result.append(packets.symbol_data(channel, index, plain, index == symbols - 1))
+        result.append(packets.symbol_data(channel, index, plain, final))
     psdu = bytes(packets.pack_bits(data))
     return result, psdu, 2 + count + symbols
 
@@ -260,7 +266,19 @@ def run_bist(seed):
     return run
 
 
-RUNS = {"decode": run_decode, "load": run_load, "bist": run_bist}
+def run_hold(seed):
+    """Option 1 MCS6 beside option 2 MCS0, whose third passes can follow the long ones at once and
+    reach their snapshot step while the end metrics of the job before are still in the bank."""
+    rng = np.random.default_rng(seed)
+    run = Run()
+    run.add_frame(0, 100, frame_of(rng, 1, 6, 330), rng, taps=(1.0, 0.2 - 0.1j))
+    run.add_frame(1, 100, frame_of(rng, 2, 0, 30), rng, taps=(0.9, -0.2))
+    run.add_frame(2, 100, frame_of(rng, 1, 6, 330), rng)
+    run.add_frame(3, 100, frame_of(rng, 2, 0, 30), rng, impulse_rate=6 / 160)
+    return run
+
+
+RUNS = {"decode": run_decode, "load": run_load, "bist": run_bist, "hold": run_hold}
 
 
 def main():

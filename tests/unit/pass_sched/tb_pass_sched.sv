@@ -197,6 +197,7 @@ module tb_pass_sched;
   int aborts [4];
   int cuts [4];
   logic limit_check;
+  logic hold_check;
 
   function automatic bit is_abort(input int c);
     return packet_length[c] == 2 && packet[c][0] == 8'(8'h50 + c) && packet[c][1] == 8'h01;
@@ -256,6 +257,7 @@ module tb_pass_sched;
       ready_percent = 100;
     end
     limit_check = !$test$plusargs("nolimit");
+    hold_check = $test$plusargs("holds") != 0;
     for (int i = 0; i < MAX_EVENTS; i++) begin
       events[i] = '1;
     end
@@ -425,6 +427,16 @@ module tb_pass_sched;
     end
   end
 
+  // third passes held at their snapshot step for the end metric bank
+  int snapshot_holds;
+
+  always @(posedge clk) begin
+    if (rst_n && u_dut.u_vit.decode_run && u_dut.u_vit.branch_valid && u_dut.u_vit.position_ok && u_dut.u_vit.step_end &&
+        u_dut.u_vit.snap_step && u_dut.u_vit.metric_state != 0) begin
+      snapshot_holds++;
+    end
+  end
+
   // finish
   always @(posedge clk) begin
     automatic bit all_done = events_done && !bist_active;
@@ -443,6 +455,11 @@ module tb_pass_sched;
       end
       $display("FIGURE symbol_cycles %0d (channel %0d slot %0d, %0d symbols, ACS_UNITS %0d)",
                worst, worst_chan, worst_slot, symbols_measured, ACS_UNITS);
+      $display("snapshot holds %0d cycles", snapshot_holds);
+      if (hold_check && snapshot_holds == 0) begin
+        $display("FAIL no third pass was held at its snapshot step");
+        errors++;
+      end
       for (int c = 0; c < 4; c++) begin
         if (stops[c] != int'(config_word[0][16 + 4 * c +: 4])) begin
           $display("FAIL channel %0d: %0d front-end stops, expected %0d", c, stops[c],
