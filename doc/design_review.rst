@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each row below is a fault that a case showed, the fix taken into the specification, and the test or run that shows the fix holds. Rows DR-01 to DR-13 come from the review of the plan of record. Rows DR-14 to DR-18 come from a second review of the plan. Rows DR-19 and later come from the review of the release of decoded bits in pass 3, and their fixes are not yet in the specification.
+The plan was reviewed against the requirements by working concrete cases through it. Each row below is a fault that a case showed, the fix taken into the specification, and the test or run that shows the fix holds. Rows DR-01 to DR-13 come from the review of the plan of record. Rows DR-14 to DR-18 come from a second review of the plan. Rows DR-19 to DR-22 come from the review of the release of decoded bits in pass 3.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-14
      - Each job traces back from its own last step and sends its bits at once, so the last bits of every symbol rest on at most a few later coded bits. Option 2 at MCS0 has 6 steps per symbol, so no bit sees more than 5 later steps where K = 7 needs about 35.
      - high
-     - Not fixed in this version. The specification states the loss and the rule for a fix (replay of the preceding 36 steps, 54 at rate 3/4, in pass 3 from saved metrics and soft values in the spare channel-memory words). The model makes the same decisions as the RTL, so the bench cannot show the loss.
-     - Open. A model test that measures the bit error rate of the last bits of each symbol against a continuous decoder is in the test plan.
+     - A bit is released only after 36 later trellis steps have been decided, 54 at rate 3/4. Pass 3 replays the last steps of the trellis from a metric snapshot and the kept soft values in channel-memory words 222 to 255, and releases the steps that have that many decided steps behind them. The packet buffer moves to the tone words 104 to 114 (specification, Release of decoded bits). The RTL carries it in ``pass_sched``, ``deint``, ``vit_dec``, ``vit_traceback`` and ``dp_packet``.
+     - Model tests of the release against one continuous decoding for every option and MCS, and of the bit errors of both rules. Every bench run on the model's vectors, among them ``test=release_window``, which the earlier rule fails. Decoder and datapath unit tests. Workload at ACS_UNITS 16 and 64 (``symbol_cycles`` 15,686 and 7,923 on the sources of ``6019131``).
    * - DR-15
      - No unit decodes the PHY header, so a job's MCS, the frame length and the scrambler seed have no source, and header symbols would be sent out as data.
      - high
@@ -105,20 +105,20 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-19
      - Channel 0 at option 1 MCS6 and channel 1 at option 2 MCS0, ACS_UNITS = 16. Channel 1's payload symbol 7 has a pass 3 job of 42 steps whose snapshot is due after 6 steps. The job waits behind channel 0's pass 3 and starts in the cycle that job ends, so it reaches the snapshot after 24 cycles. The third metric bank then still holds channel 0's end metrics for the best-state search (32 pairs, about 34 cycles) and their 22 writes to words 200 to 221. The snapshot has nowhere to go, so it either overwrites channel 0's end metrics or is lost. The same occurs at ACS_UNITS = 32 with D = 6 or 12 and at 64 with D = 6, 12 or 24.
      - medium
-     - Open. The decoder must hold a pass 3 job at its snapshot step until the third bank has finished the previous job's search and end-metric save. The memory order of pass 3 and the budget must state the hold, at most about 34 cycles and only for D below 36.
-     - Decoder unit test that starts a short-symbol pass 3 job in the cycle a pass 3 job ends, at ACS_UNITS 16, 32 and 64, against the model. Bench run with channel 0 at option 1 MCS6 and channel 1 at option 2 MCS0.
+     - The decoder holds a pass 3 job at its snapshot step until the third metric bank has finished the previous job's search and end-metric writes, at most about 34 cycles and only for D below 36, and the bank takes no start metrics while a running job owes its snapshot (specification, Memory order in pass 3).
+     - Decoder unit test at ACS_UNITS 16, 32 and 64 with short pass 3 jobs behind pass 3 jobs, every saved word checked (190, 68 and 307 cycles of hold). Datapath unit test with option 2 MCS0 beside option 1 MCS6 at 16, 32 and 64 against the model (2, 18 and 26 cycles of hold). No bench run has this mix yet.
    * - DR-20
      - Sustained workload with ``host_rst_n_i`` low from 100 us to 300 us after channel 3's symbol n ends. No packet enters the crossing while the host side is in reset, so channel 3's packet, ready about 117 us after its symbol, stays in words 104 to 114, and symbol n + 1 may not start its first pass. Symbol n + 2 ends at 240 us while n + 1 still waits, a case for which the specification gives no outcome, and from about 265 us symbol n + 3 overwrites the samples of n + 1. Decoding stops against the interface's host reset row, and the frame goes on with a symbol missing and no frame aborted packet. The output buffer before the replay stalled pass 3 in the same way.
      - medium
-     - Open. While the host side is in reset, the packet unit should read each data packet out of the channel memory and drop it, as it does for a packet that a reset cuts, so the descrambler still advances and decoding goes on.
-     - Bench run ``test=host_reset`` with a host reset of three symbol periods in the sustained workload, with the packets after the reset checked against the model.
+     - While the host side is in reset, the packet unit reads each data packet out of the channel memory and descrambles it, and the transmit crossing drops it whole, so every channel goes on to its next symbol (specification, Resets, BIST and frame ends; *Interface*, Resets).
+     - Host link unit test, in which data packets keep leaving the core during a host reset (it fails on the transmit side of ``eab53d4``). Bench run ``test=host_reset``. A host reset of three symbol periods in the sustained workload is not yet a bench run.
    * - DR-21
      - Workload at ACS_UNITS = 64. In a workload run on the RTL of ``eab53d4`` with the decoder's job log, the four pass 3 jobs start 522, 516 and 512 cycles apart and take 289 cycles, and a 288-step job right behind another waits 98 cycles for the survivor ring. Behind a 342-step job that wait is about 206 cycles, but the idle gap after channel 0's pass 3 is only 179. Channel 1 then waits about 27 cycles, which shortens the next gap, so channel 2 waits about 60 and channel 3 about 97. ``symbol_cycles`` becomes about 7,890, not 7,800, so the ring wait does reach it. At ACS_UNITS = 32 every job right behind a pass 3 job waits about 36 cycles, which the budget leaves out.
      - low
-     - Open. Both stay far inside the 15,900 bound, so only the budget text and the estimate at ACS_UNITS = 64 need correcting.
-     - ACS_UNITS test at 64 and a workload run at 32 on the RTL with the replay.
+     - The budget now gives the survivor-ring wait behind a pass 3 job, about 40 cycles at ACS_UNITS = 32 and about 210 at 64, where it reaches ``symbol_cycles`` (specification, Pass schedule and cycle budget). Both stay far inside the bound.
+     - ACS_UNITS test at 64 (7,923) and a workload run at 32 (9,418) on the sources of ``6019131``.
    * - DR-22
      - Option 2 MCS0, payload symbol 7. Its replay starts at trellis step 6, so it needs the path metrics after steps 0 to 5. The specification takes the snapshot after job step L − W (after trellis step 6 in the short-symbol text), while the same table counts job steps from 0 (released bits are job steps 0 to L − W − 1). Read that way, the snapshot already includes step 6, which the replay then applies a second time, so symbol 6's decisions are no longer repeated.
      - low
-     - Open. The snapshot should be stated as the path metrics before job step L − W, after L − W steps, and the short-symbol case as the snapshot before trellis step 6(n − 6).
-     - Model test comparing the released bits with one continuous decoding, at option 2 MCS0 and option 1 MCS6.
+     - The snapshot is stated as the path metrics before job step L − W, after the first L − W steps, and the short-symbol case as the snapshot taken before trellis step 6(n − 6) (specification, Release of decoded bits).
+     - Model test comparing the released bits with one continuous decoding, at option 2 MCS0 and option 1 MCS6 among others. The decoder unit test's reference takes the snapshot after L − W steps.

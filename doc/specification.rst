@@ -189,7 +189,7 @@ A job is one pass over one symbol of one channel. The LTF slots take one pass ea
 #. After passes 1 and 2 the decoded bits are re-encoded, punctured, interleaved and mapped. Each point is multiplied by H, the inverse FFT rebuilds the time-domain symbol, and the rebuilt samples replace the blanked ones in the sample memory. The next pass then starts at step 1.
 #. After pass 3 the path metrics are saved. The bits that pass 3 releases go to the header check in the last header symbol, and are otherwise sent in the symbol's data packet, descrambled.
 
-The FFT engine and the decoder engine each take ready jobs in the order in which they became ready. A channel has one symbol in flight. Its next symbol waits until the previous one has finished its third pass and the previous data packet has been read out of the channel memory, which happens in a host reset as well.
+The FFT engine and the decoder engine each take ready jobs in the order in which they became ready. A channel has one symbol in flight. Its next symbol waits until the previous one has finished its third pass and the previous data packet has been read out of the channel memory. The packet is read out during a host reset as well.
 
 When no frame follows, the FFT engine pushes zero samples, so the last frame of a period leaves the pipeline.
 
@@ -412,6 +412,8 @@ The worst load is option 1 at MCS6, with 288 trellis steps per symbol and channe
      - 0
    * - Snapshot save, 22 writes during the last 54 steps of pass 3
      - 0 (N = 16 and 32), up to about 10 (N = 64)
+   * - Hold at the snapshot step until the third metric bank is free, only with D below 36 (see Memory order in pass 3)
+     - 0 in this load, otherwise at most about 34
    * - Traceback in passes 1 and 2, one step per cycle, overlapping the next job's decoding
      - about 300
    * - Traceback in pass 3, 342 steps, with the released bits packed as they are found
@@ -423,9 +425,9 @@ The worst load is option 1 at MCS6, with 288 trellis steps per symbol and channe
 
 In pass 3 of a payload symbol the traceback hands each released bit to the packet unit as it is found, newest first, with its index. The packet unit fills the packet words from the highest down, and descrambles each data byte as it is sent. Passes 1 and 2 and the last header symbol keep the forward order through the traceback's reversal buffer. The packet's first byte can therefore leave as soon as the traceback ends, instead of after a second pass over the 288 bits.
 
-The decoder is the busiest engine. Decoding takes 8 × 1,152 + 4 × 1,368 = 14,688 cycles per symbol period at N = 16, 7,344 at N = 32 and 3,672 at N = 64. In the bench's workload run at N = 16 on the sources of ``eab53d4`` (before the replay), the first job of a period started 568 cycles after channel 0's symbol ended, the jobs then followed each other one cycle apart, and the pins showed the first byte of channel 3's packet about 100 cycles after it left the core. With the replay the last third pass therefore ends about 568 + 14,688 + 12 = 15,268 cycles after channel 0's symbol, or 15,193 after channel 3's. Its traceback and packing add about 390 and the crossing about 100, so ``symbol_cycles`` is about 15,690 at N = 16, 210 cycles inside the bound. Without packing in traceback order the reversal buffer would add about 290 cycles, for about 15,980, which is over the bound. At N = 64 the serial chain of one channel's three passes sets the time, as before. Channel 3's third pass grows by 54 cycles of replay and 54 of traceback and loses about 290 of output, so ``symbol_cycles`` is about 7,800 against 7,971 measured before the replay. These two figures are estimates until the bench measures them on the RTL.
+The decoder is the busiest engine. Decoding takes 8 × 1,152 + 4 × 1,368 = 14,688 cycles per symbol period at N = 16, 7,344 at N = 32 and 3,672 at N = 64. In the bench's workload run at N = 16 on the sources of ``eab53d4`` (before the replay), the first job of a period started 568 cycles after channel 0's symbol ended, the jobs then followed each other one cycle apart, and the pins showed the first byte of channel 3's packet about 100 cycles after it left the core. With the replay the last third pass therefore ends about 568 + 14,688 + 12 = 15,268 cycles after channel 0's symbol, or 15,193 after channel 3's. Its traceback and packing add about 390 and the crossing about 100, so ``symbol_cycles`` is about 15,690 at N = 16, 210 cycles inside the bound. Without packing in traceback order the reversal buffer would add about 290 cycles, for about 15,980, which is over the bound. The bench's workload run on the RTL with the replay (``make acs`` on the sources of ``6019131``) measures 15,686 at N = 16, 214 cycles inside the bound. At N = 64 the serial chain of one channel's three passes sets the time, as before, and the survivor ring adds a wait.
 
-A pass 3 job of 342 steps still fits the ring of 512 survivor words with the job behind it. At N = 64 a job that follows a pass 3 job with no gap waits up to about 210 cycles, instead of about 100 behind a 288-step job, for the traceback to free ring steps. In the workload the decoder is idle after every pass 3 job at N = 64, so this wait does not reach ``symbol_cycles``.
+A pass 3 job of 342 steps still fits the ring of 512 survivor words with the job behind it, but that job can write only 170 steps before it reaches the oldest step that the traceback has yet to read. The traceback of the 342 steps ends about 380 cycles after the pass 3 job. At N = 16 the 170 steps take 680 cycles, so nothing waits. At N = 32 they take 340 cycles, so every job right behind a pass 3 job waits about 40 cycles, and a period holds four such waits beside the decoder's 7,344 cycles of work. At N = 64 they take 170 cycles and the wait is about 210 cycles, longer than the idle gap that follows channel 0's pass 3 job in the workload, so the wait reaches ``symbol_cycles``. On the sources of ``6019131`` the workload measures 7,923 at N = 64 (``make acs``, against 7,971 before the replay) and 9,418 at N = 32 in a workload run, the same figure as ``eab53d4`` gave on its own stream.
 
 The bound on ``symbol_cycles`` is 15,900 cycles, measured by the bench over every payload symbol of every channel in the sustained run, with the four channels' symbols ending 25 cycles apart as the rotation delivers them. The bench measures at the pins, from the falling sample-clock edge that completes a symbol's window to the first byte of its data packet, so the figure includes the clock-domain crossing and output queueing. ``ACS_UNITS`` is 32 by plan and may be set from 16 to 64.
 
@@ -526,6 +528,8 @@ The RTL is frozen at commit ``57f2ea2``. Placed with scan and the placement repa
      - 8.09 mm\ :sup:`2`
 
 From the freeze on, CI runs the coverage check with the bench, and an RTL change needs a reason from a report, a review row or a failing test.
+
+The release of decoded bits changed the RTL after the freeze, with design review row DR-14 and the rows of its review, DR-19 to DR-22, as its reason. It adds the pass 3 replay to ``pass_sched``, ``deint``, ``vit_dec``, ``vit_traceback`` and ``dp_packet``, the drop of data packets in a host reset to ``host_tx``, and takes the last symbol's header bits in ``hdr_parse``. The flow's synthesis of the sources of ``6019131`` has 76,989 logic cells, buffers and ties aside, and 12,263 registers, against 75,792 and 12,005 for the frozen RTL in the second full pass, so it adds 1.6 % of logic cells and 44,244 um\ :sup:`2` (2.3 %) of standard-cell area before placement. Scaled alike, the placed cells of the freeze would come to about 1.528 mm\ :sup:`2` and the utilization to about 53.1 %, inside the band of 52 ± 2 %, so the outline is kept. These are estimates until the next placement.
 
 The keep-out is a square at the northeast corner of the core, a quarter of the core width on a side. It is reserved for the process monitor and trim fuses that the product line places on every die, and takes no cells, no macros and no wiring below TopMetal1.
 
