@@ -861,10 +861,7 @@ module pass_sched #(
     .busy(wb_busy)
   );
 
-  // decoder engine
-  // The third pass replays the last steps of the trellis ahead of its own, restarts from the
-  // snapshot once one was taken, and releases the steps that have a window of later steps behind
-  // them. The last payload symbol traces back from state 0 at the tail end.
+  // decoder engine, the third pass with its replay
   logic third_now;
   logic [5:0] window_now;
   logic [5:0] replay_now;
