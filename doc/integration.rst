@@ -1,7 +1,7 @@
 Integration
 ===========
 
-ofdmrx is delivered as a finished die, ``ofdmrx_chip``, in IHP SG13G2: 2844 × 2844 um with 62 pads in the kit's I/O cells, corner cells, I/O fillers, a seal ring and metal fill. The core runs from one 1.2 V supply and the pad ring from 3.3 V. The design is not signed off: the views below are of the second full pass (commit ``0c4a1fc``, *Run 9: second full pass*), and its open items are listed under Known limitations. Every figure here names the run that gives it. *Run 10: hand-off views* is the hand-off of that database and its sign-off run.
+ofdmrx is delivered as a finished die, ``ofdmrx_chip``, in IHP SG13G2: 2844 × 2844 um with 62 pads in the kit's I/O cells, corner cells, I/O fillers, a seal ring and metal fill. The core runs from one 1.2 V supply and the pad ring from 3.3 V. The design is not signed off: the views below are of the second full pass (commit ``0c4a1fc``, *Run 9: second full pass*), and its open items are listed under Known limitations. Every figure here names the run that gives it. *Run 13: hand-off views* is the hand-off of that database and its sign-off run.
 
 Views
 -----
@@ -71,7 +71,7 @@ Supplies
      - 3.3 V
      - west (1, 2 and 20, 19), south (30, 31), east (37, 38), north (54, 53)
 
-Only the core supply pads feed the core grid, each through straps of its own to the core ring. Every core supply pad must be bonded. The sign-off's IR analysis feeds the grid at these ten pads alone, and at the workload the pads carry the following currents (*Run 10: hand-off views*).
+Only the core supply pads feed the core grid, each through straps of its own to the core ring. Every core supply pad must be bonded. The sign-off's IR analysis feeds the grid at these ten pads alone, and at the workload the pads carry the following currents (*Run 13: hand-off views*).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The constraints allow each clock 225 ps of setup and 50 ps of hold uncertainty f
 Interface timing at the pins
 ----------------------------
 
-The budgets that the board must keep are the requirements' (*Interface*, sections Sample interface and Host link). The die's own need at its pins, from the timing models of *Run 10: hand-off views*, lies inside them at every corner. Outputs are given into 10 pF.
+The budgets that the board must keep are the requirements' (*Interface*, sections Sample interface and Host link). The die's own need at its pins, from the timing models of *Run 13: hand-off views*, lies inside them at every corner. Outputs are given into 10 pF.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ The scan flush through all eight chains passed on the final netlist of the secon
 Keep-out
 --------
 
-The keep-out is reserved for the process monitor and trim fuses that the product line puts on every die. It is the square from (1942.20, 1943.88) to (2462.88, 2464.56) um from the die origin, 520.68 um on a side, at the northeast corner of the core (the floorplan of the final database, *Run 10: hand-off views*).
+The keep-out is reserved for the process monitor and trim fuses that the product line puts on every die. It is the square from (1942.20, 1943.88) to (2462.88, 2464.56) um from the die origin, 520.68 um on a side, at the northeast corner of the core (the floorplan of the final database, *Run 13: hand-off views*).
 
 Only TopMetal1 and TopMetal2 cross it. They carry the core grid's mesh, straps 8 um wide with VDD and VSS alternating every 30 um, vertical on TopMetal1 and horizontal on TopMetal2. Below TopMetal1 it holds no cell, macro, wire, via or fill, and no TopVia1. The keep-out check of the final stream passed in *Run 9: second full pass*, and the abstract's check finds it obstructed on Metal1 to Metal5. Because the keep-out takes no fill, the 800 um density window over it misses the Metal2 and Metal3 minimum coverage, so DRC must be run again once the monitor and fuses are drawn in.
 

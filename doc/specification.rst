@@ -561,7 +561,7 @@ The pads sit on the sides of the signals they carry: the sample bus on the west,
    * - North, west to east
      - test_mode_i, scan_en_i, core_rst_n_i, host_rst_n_i, core_clk_i, vdd_n0, vss_n0, host_clk_i, iovdd_n0, iovss_n0, mbist_done_o, mbist_pass_o
 
-Macro placement follows the data flow. No edge of the core takes four 417 um macros, so the sample memories are split two and two, along the west edge (rotated, pins east) and the south edge (pins north), next to the front end and the FFT. The channel memories sit two on the north edge west of the keep-out (pins south) and two on the east edge south of it (rotated, pins west). The two FFT delay lines face each other across the FFT datapath in the southwest interior, and the two survivor banks face each other across the add-compare-select array toward the northeast interior, near the host transmit pads. Every macro's pin edge faces open logic, with halos of at least 40 um.
+Macro placement follows the data flow. No edge of the core takes four 417 um macros, so the sample memories are split two and two, along the west edge (rotated, pins east) and the south edge (pins north), next to the front end and the FFT. The channel memories sit two on the north edge west of the keep-out (pins south) and two on the east edge south of it (rotated, pins west). The two FFT delay lines face each other across the FFT datapath in the southwest interior, and the two survivor banks face each other across the add-compare-select array toward the northeast interior, near the host transmit pads. The logic bands in front of the macros are 200 um deep, but the decoder's logic (about 0.32 mm\ :sup:`2`, half its registers and half the unnamed logic that synthesis flattens among them) needs about 600 um of the survivor banks' 785 um width at the placement density, so that band is 600 um. With 200 um the placer put the traceback and the survivor writers behind ``u_surv0``, and their nets ran round the bank's end (*Run 10: placed against routed parasitics*, *Run 14: third full pass*). Every macro's pin edge faces open logic, with halos of at least 40 um.
 
 Signals route on Metal1 to Metal5, with the router starting at Metal2. TopMetal1 and TopMetal2 carry power.
 
@@ -575,7 +575,7 @@ The peak load is the bench's sustained workload run. The requirement allows 2 % 
 Derivation from the load
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the second full pass (commit ``0c4a1fc``): the grid as its final database holds it, and the currents and drops of its sign-off run, as the hand-off reports give them (*Run 10: hand-off views*). The sign-off's IR analysis loads the core rails with 36.33 mW, the workload's 36.51 mW less the pads' own 0.17 mW. At 1.25 times that, each rail carries 1.25 × 36.33 mW / 1.2 V = 37.8 mA.
+The figures below are from the second full pass (commit ``0c4a1fc``): the grid as its final database holds it, and the currents and drops of its sign-off run, as the hand-off reports give them (*Run 13: hand-off views*). The sign-off's IR analysis loads the core rails with 36.33 mW, the workload's 36.51 mW less the pads' own 0.17 mW. At 1.25 times that, each rail carries 1.25 × 36.33 mW / 1.2 V = 37.8 mA.
 
 Five pads share each rail's current, 7.6 mA on average at 1.25 times the load. The three mid-side pads carry most of it, and the two south pairs, which share their side, carry less.
 
@@ -749,7 +749,7 @@ The regions are the 200 um logic bands in front of each macro row and the band o
      - 1.52 mV
      - 1.73 mV
 
-The drop around the keep-out and behind the macro rows is 60 to 80 % of the whole core's worst. Some of the worst current fractions do lie there: the VSS rail just south of the keep-out (20.4 %, the worst VSS element of the core) and the Metal4 pins and Metal5 straps of the north row's channel memories (2.1 % at most). Each stays far below the 70 % limit, so the risk does not bind at this load. The drop maps of *Run 10: hand-off views* show the drop rising toward the southwest interior, not toward the keep-out.
+The drop around the keep-out and behind the macro rows is 60 to 80 % of the whole core's worst. Some of the worst current fractions do lie there: the VSS rail just south of the keep-out (20.4 %, the worst VSS element of the core) and the Metal4 pins and Metal5 straps of the north row's channel memories (2.1 % at most). Each stays far below the 70 % limit, so the risk does not bind at this load. The drop maps of *Run 13: hand-off views* show the drop rising toward the southwest interior, not toward the keep-out.
 
 Clock tree
 ----------

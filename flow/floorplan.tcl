@@ -83,6 +83,11 @@ proc macro_size {name} {
 # Logic bands lie in front of the pin edges and channels between macros. Macros
 # snap down to the row grid, so a channel carries one row height over two halos.
 set band 200
+
+# The decoder's logic does not fit a 200 um band between the survivor banks,
+# and what the placer puts behind a bank reaches its pins only round the
+# bank's end, 800 um away. Its band is sized for the decoder.
+set decoder_band 600
 set channel [expr {2 * $halo + 3.78}]
 lassign [macro_size u_core/u_smp_mem0/u_macro] mem_w mem_h
 lassign [macro_size u_core/u_fft_dly0/u_macro] fft_w fft_h
@@ -113,7 +118,7 @@ place_sram u_core/u_fft_dly1/u_macro $fft_x [expr {$fft_y + $fft_h + $band}] sou
 set surv_x [expr {$width - $keepout - $halo - $surv_w}]
 set surv_top [expr {$height - $mem_h - $band}]
 place_sram u_core/u_surv1/u_macro $surv_x [expr {$surv_top - $surv_h}] south
-place_sram u_core/u_surv0/u_macro $surv_x [expr {$surv_top - 2 * $surv_h - $band}] north
+place_sram u_core/u_surv0/u_macro $surv_x [expr {$surv_top - 2 * $surv_h - $decoder_band}] north
 
 # every macro inside the core, clear of the keep-out and of the others' halos
 set macros {}

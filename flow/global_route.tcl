@@ -4,12 +4,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# The repair after global routing is skipped. Its repair_design legalizes as
-# it buffers, and it put a buffer beyond the legalizer's reach twice, on the
-# core's top edge inside the keep-out's span (DPL-0036 on wire49983 and
-# wire50468). Slew, capacitance and timing are repaired after the tree instead,
-# and on the routed database.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# The repair after global routing legalizes as it buffers, and a buffer that
+# it puts deep inside the keep-out is beyond the legalizer's reach (DPL-0036 on
+# wire49983 and wire50468). A net's buffers lie within the box of its pins, so
+# only nets whose pins span the keep-out are at risk, and those are left out
+# of the repair (see below).
+set ::env(SKIP_INCREMENTAL_REPAIR) 0
 
 # Output pads beside the keep-out are reached around it, through the channel
 # between the core and the pads, which is out of any row's reach. Each such
@@ -40,3 +40,32 @@ foreach pad [$block getInsts] {
   puts "keep-out: [$pad getName] driven from a buffer at $location"
 }
 detailed_placement
+
+# nets whose pins span the keep-out
+set ::keepout_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+  set x0 [$core xMax]
+  set y0 [$core yMax]
+  set x1 [$core xMin]
+  set y1 [$core yMin]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {$x1 > $keepout_x && $y1 > $keepout_y && $x0 < [$core xMax] && $y0 < [$core yMax]} {
+    $net setDoNotTouch 1
+    lappend ::keepout_nets $net
+  }
+}
+puts "keep-out: [llength $::keepout_nets] nets span the keep-out and are left out of the repair"
+
+# The antenna repair puts diodes on those nets too, which a dont-touch net
+# refuses (ODB-0373), so it runs after the stage, once they are released.
+set ::antenna_iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
+set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [info script]] global_route_antennas.tcl]
+

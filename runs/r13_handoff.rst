@@ -1,4 +1,4 @@
-Run 10: hand-off views
+Run 13: hand-off views
 ======================
 
 ``make handoff`` ran on the final database of the second full pass (commit ``0c4a1fc``) and on the first part of its sign-off, the run that holds the power, IR and parasitics (*Run 9: second full pass*). Both were linked into the build folder at the paths that the target reads. It took 3 minutes at 3 threads and wrote 22 files to build/handoff, with their checksums::
