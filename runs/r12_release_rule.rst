@@ -1,5 +1,5 @@
-Run 12: release rule of decoded bits in the model
-=================================================
+Run 12: release rule of decoded bits
+====================================
 
 Before this change every pass 3 job traced back from its own last step and sent all of its bits at once, so the last bits of a symbol were decided with only a few later coded bits (design review row DR-14). The specification now releases a bit only after W later trellis steps (36 at rate 1/2, 54 at rate 3/4), by a replay of the previous symbol's last steps in pass 3, and flushes the tail to state 0 at the end of the header and of the payload.
 
@@ -131,3 +131,35 @@ Not run or still open
 - The pass_sched unit bench still builds its expected packets with the earlier rule and must move with the RTL.
 - The core reset of ``test=core_reset`` falls 9 slots after the middle of a window, a count read from the earlier RTL, on a new stream. It must be checked again on the new schedule.
 - The failing release_window run took 3.3 s for 1.65 ms of simulated time. A passing run simulates about 2.6 ms, so it will add about 5 s to the bench's total, which was 39.7 s before (an estimate from the simulation speed).
+
+RTL
+---
+
+The RTL followed on commit ``6019131`` (merged into main as ``d206ade``), with the review of the changed schedule (design review rows DR-19 to DR-22) settled in the specification first. On the regenerated vectors every run passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (``eab53d4``)
+     - After (``d206ade``)
+   * - ``symbol_cycles`` at ``ACS_UNITS`` 16 (bound 15,900)
+     - 15,064
+     - 15,686
+   * - ``symbol_cycles`` at ``ACS_UNITS`` 64
+     - 7,971
+     - 7,923
+   * - Bench runs on the RTL
+     - 9 of 9, 39.7 s
+     - 10 of 10 with ``release_window``, 55 s
+   * - Line and branch coverage
+     - 98.6 % and 97.8 %
+     - 98.6 % and 97.8 %
+   * - Mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 26 of 30, 18 of 20
+   * - Logic cells in synthesis
+     - 75,792
+     - 76,989
+
+``make ci-sim`` passed on ``d206ade`` (model tests, vectors check, unit benches, sign-off's lock, design, bench, coverage and mutants groups, both ``ACS_UNITS`` workloads, the four-state reset check and the own scripts' tests). The bench's 55 s is over the sign-off command's 40 s guideline, which it reports as a note. Six mutants survive, none in the changed code (a clock gate in the host_tx FIFO, ``high_pending`` of ``mbist_collar`` and ``frame_write_pointer`` of ``fft128`` without reset, a stuck ``rst_sync`` stage, ``rd_up`` of ``async_fifo`` and ``bist_req`` of ``mbist_ctrl``); they still need better tests. The bench has no run yet that mixes option 1 MCS6 with option 2 MCS0 to force the snapshot hold of DR-19, nor a host reset of several symbols during decoding for DR-20; the unit benches of ``pass_sched`` and the host link cover both.

@@ -146,6 +146,16 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - 1.494
      - r11_bist_power.rst
+   * - release rule on the RTL
+     - ``d206ade``
+     - bench 10 of 10, ``symbol_cycles`` 15,686 at ``ACS_UNITS`` 16
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r12_release_rule.rst
    * - hand-off views
      - ``0c4a1fc`` database
      - ``make handoff``, 22 files, abstract check passes
