@@ -10,11 +10,11 @@ The picture is the final database of the second full pass (run record runs/r09_s
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, symbol end to its data packet | at most 15,900 cycles | 15,064 at ACS_UNITS 16 | bench `test=workload`, `dfef099` |
-| Throughput at ACS_UNITS 64 | at most 15,900 cycles | 7,971 | `make acs`, `dfef099` |
-| Bench runs on the RTL | all pass, at most twelve, together under 20 s | 9 of 9 pass; 39.7 s together on a loaded machine (open) | bench on the sources of `d189b94` |
-| Line and branch coverage | at least 90 % each | 98.6 % and 97.8 % | sign-off coverage on the sources of `d189b94` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants on the sources of `d189b94` |
+| Throughput, symbol end to its data packet | at most 15,900 cycles | 15,686 at ACS_UNITS 16, with the release rule's pass 3 replay | bench `test=workload`, `d206ade` |
+| Throughput at ACS_UNITS 64 | at most 15,900 cycles | 7,923 | `make acs`, `d206ade` |
+| Bench runs on the RTL | all pass, at most twelve, within the sign-off command's 40 s guideline | 10 of 10 pass; 55 s together, over the guideline (open) | `make ci-sim` on `d206ade` |
+| Line and branch coverage | at least 90 % each | 98.6 % and 97.8 % | sign-off coverage, `d206ade` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20; six survivors still need better tests (open) | sign-off mutants, `d206ade` |
 | Synthesized size | at most 1.5 times the planned cells | 68,601 logic cells | sign-off size check on the scan-stitched placement of `5236a35` |
 | Core utilization | 52 % | 52.3 % (2084 um core, 2844 um die, 8.09 mm² at RTL freeze) | placement 11, `57f2ea2` |
 | Placed setup at slow, 1.08 V 125 C, 5 % OCV | about -0.38 ns at placement | -0.27 ns, TNS -1.54 ns | placement 11, `57f2ea2` |
@@ -24,7 +24,7 @@ The picture is the final database of the second full pass (run record runs/r09_s
 | Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | 0.13 % VDD, 0.14 % VSS | second full pass, `0c4a1fc` |
 | Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 26.1 % of DCCURRENTDENSITY (37.3 % of the allowance), on a Metal1 rail | second full pass, `0c4a1fc` |
 | Workload power | recorded | 36.5 mW, sustained decoding after the power-on BIST | second full pass, `0c4a1fc` |
-| BIST power | below the workload's | 39.9 mW, above it (open) | second full pass, `0c4a1fc` |
+| BIST power | below the workload's | 39.9 mW routed, above it; with per-group write data the BIST window draws 6.0 mW less at placement, an estimate of about 33.9 mW routed (open until routed) | second full pass, `0c4a1fc`; run 11, `e6d0b72` |
 | DRC and LVS of the final GDS | clean | DRC fails one Metal2 and Metal3 density window over the keep-out; LVS clean; antenna 2 nets (open) | second full pass, `0c4a1fc` |
 | BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,005 flip-flops flush | second full pass, `0c4a1fc` |
 | Four-state reset, keep-out, floorplan rules on the final design | pass | pass | second full pass, `0c4a1fc` |
