@@ -21,7 +21,8 @@ PSDU bit wrong on every channel.
 
 Files beyond the bench's fixed set:
     meta.hex   0: event slot (core_reset: core_rst_n_i falls; bist_packet: the
-               BIST start packet is sent), 1: register address and 2: data of
+               BIST start packet is sent; host_reset: host_rst_n_i falls for
+               three symbol periods), 1: register address and 2: data of
                the access after the reset (core_reset: read and its expected
                data; host_reset: write, then read back), 3: smp.hex lines;
                low_snr: 0 PSDU bytes that the model decodes wrong, 1 PSDU
@@ -81,6 +82,9 @@ EDGE_SETTLE = 560
 # the release run puts noise on the tones of the last trellis steps of each
 # payload symbol
 END_STEPS = 3
+
+# slot of the host run's frames in which the long host reset falls
+HOST_RESET_SLOT = 9
 
 REG_ID = 0x00
 REG_CHAN_EN = 0x01
@@ -399,18 +403,32 @@ def run_bist_packet():
 
 
 def run_host_reset():
+    """Host resets before the frames, and one of three symbol periods in mid-frame.
+
+    Channels 0 and 2 send option 1 MCS6 and channels 1 and 3 option 2 MCS0,
+    with the symbols ending 25 cycles apart. Both frames end in slot 16, and
+    from slot 14 on the third pass of an MCS0 symbol replays 36 steps and owes
+    its snapshot after 6 steps, right behind the third pass of an MCS6 symbol
+    whose end metrics are still in the bank. The long host reset falls in slot
+    9, after every frame header packet and before those symbols.
+    """
     run = Run("host_reset")
-    start = 1100
+    options = (1, 2, 1, 2)
+    lengths = {1: 420, 2: 6}
+    mcs = {1: 6, 2: 0}
 
     def segments_of(rng):
-        frames = [(c, start + 11 * c, tx.build_frame(1, 4, psdu(rng, 40), c)) for c in range(4)]
+        frames = [(c, EDGE_SETTLE, tx.build_frame(options[c], mcs[options[c]],
+                                                  psdu(rng, lengths[options[c]]), c))
+                  for c in range(4)]
         return [Segment(SEARCH_STARTS[0], frames)]
 
     run.slots_of = lambda segments: 4 * (frame_end(segments) + TAIL)
-    segments, results = build_frames(run, 4000, (1, 1, 1, 1), segments_of, run.slots_of)
-    run.cfg = cfg_writes((1, 1, 1, 1), chan_en=None)
+    segments, results = build_frames(run, 4000, options, segments_of, run.slots_of, align=True)
+    run.cfg = cfg_writes(options, chan_en=None)
     run.misc = [packets.bist_report(), packets.bist_report(),
                 packets.read_data(REG_CHAN_EN, 0x000F)]
+    run.meta[0] = 4 * middle_of_slot(EDGE_SETTLE, HOST_RESET_SLOT)
     run.meta[1] = REG_CHAN_EN
     run.meta[2] = 0x000F
     finish_frame_run(run, segments, results, [True])

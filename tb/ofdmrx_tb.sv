@@ -9,6 +9,7 @@ module ofdmrx_tb;
   localparam real POWER_ON_RESET_NS = 1000.0;
   localparam real CORE_RESET_NS = 2000.0;
   localparam int HOST_RESET_CYCLES = 25;
+  localparam int LONG_HOST_RESET_CYCLES = 9000;
   localparam int SYMBOL_CYCLES_LIMIT = 15900;
   localparam int RESET_REACH_CYCLES = 4;
   localparam int READY_LOW_CYCLES = 3;
@@ -137,6 +138,13 @@ module ofdmrx_tb;
   int received_count [STREAMS];
   real data_sop_time [CHANNELS][EXPECTED_PACKETS];
   int data_packets [CHANNELS];
+
+  // data packets lost to a host reset
+  real symbol_end_ns [CHANNELS][EXPECTED_PACKETS];
+  real host_fall_ns = 0.0;
+  real host_rise_ns = 0.0;
+  int dropped_packets [CHANNELS];
+  int owed_drops [CHANNELS];
 
   // host link checks
   bit ready_seen = 1'b0;
@@ -485,6 +493,48 @@ module ofdmrx_tb;
     end
   endtask
 
+  // The end of the symbol behind each expected data packet, from sym_end.hex,
+  // where that file lists every payload symbol of the channel.
+  task automatic map_symbol_ends();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int ends [$];
+      int data = 0;
+      foreach (symbol_end[i]) if (int'(symbol_end[i][31:30]) == channel) ends.push_back(int'(symbol_end[i][23:0]));
+      for (int i = 0; i < expected_packets[channel]; i++) begin
+        logic [3:0] kind = expected_data[channel][expected_first[channel][i]][7:4];
+        symbol_end_ns[channel][i] = -1.0;
+        if (kind != 4'h1 && kind != 4'h2) continue;
+        if (data < ends.size()) symbol_end_ns[channel][i] = real'(ends[data]) * SAMPLE_PERIOD_NS + SAMPLE_PERIOD_NS / 2.0;
+        data++;
+      end
+      if (data != ends.size()) begin
+        for (int i = 0; i < expected_packets[channel]; i++) symbol_end_ns[channel][i] = -1.0;
+        if (test_name == "host_reset")
+          fail($sformatf("exp_ch%0d.hex holds %0d data packets and sym_end.hex %0d symbols", channel, data, ends.size()));
+      end
+    end
+  endtask
+
+  // A data packet that was not sent before a host reset may be lost to it if
+  // its symbol ended before the release.
+  function automatic bit host_reset_may_drop(input int channel, input int index);
+    return host_rise_ns > host_fall_ns && symbol_end_ns[channel][index] >= 0.0 && symbol_end_ns[channel][index] < host_rise_ns;
+  endfunction
+
+  // A data packet whose symbol ended at least the symbol_cycles bound before a
+  // release was ready in the core before the crossing opened again, so it
+  // must have been sent before the reset or dropped.
+  function automatic bit ready_before_release(input int channel, input int index);
+    return symbol_end_ns[channel][index] >= 0.0
+           && symbol_end_ns[channel][index] + real'(SYMBOL_CYCLES_LIMIT) * period_ns <= host_rise_ns;
+  endfunction
+
+  task automatic check_not_ready_in_reset(input int channel, input int index);
+    if (host_rise_ns > host_fall_ns && rx_sop_time > host_rise_ns && ready_before_release(channel, index))
+      fail($sformatf("%s packet %0d came after the host reset released at %0.1f ns, but its symbol ended at %0.1f ns, so it was ready before",
+                     stream_name(channel), index, host_rise_ns, symbol_end_ns[channel][index]));
+  endtask
+
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.518;
@@ -541,12 +591,21 @@ module ofdmrx_tb;
     end
     offset = difference(channel, index);
     if (offset < 0) begin
+      check_not_ready_in_reset(channel, index);
       expected_next[channel]++;
       return;
     end
     if (index < expected_resync[channel] && difference(channel, expected_resync[channel]) < 0) begin
       expected_next[channel] = expected_resync[channel] + 1;
       return;
+    end
+    for (int skip = index; skip + 1 < expected_packets[channel] && host_reset_may_drop(channel, skip); skip++) begin
+      if (difference(channel, skip + 1) < 0) begin
+        dropped_packets[channel] += skip + 1 - index;
+        check_not_ready_in_reset(channel, skip + 1);
+        expected_next[channel] = skip + 2;
+        return;
+      end
     end
     fail(mismatch_text(channel, index, offset));
     expected_next[channel]++;
@@ -710,6 +769,9 @@ module ofdmrx_tb;
     end
   end
 
+  always @(negedge host_rst_n_i) host_fall_ns = $realtime;
+  always @(posedge host_rst_n_i) host_rise_ns = $realtime;
+
   always @(negedge core_rst_n_i) begin
     done_must_fall = 1'b1;
     reset_shadow();
@@ -852,6 +914,10 @@ module ofdmrx_tb;
   task automatic final_checks();
     if (!mbist_done_o) fail("mbist_done_o is low at the end of the run");
     if (expected_next[REPORTS] != expected_packets[REPORTS]) fail("BIST reports are missing");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (dropped_packets[channel] > 0 || owed_drops[channel] > 0)
+        $display("channel %0d: %0d data packets lost to host resets, %0d of them ready inside one", channel,
+                 dropped_packets[channel], owed_drops[channel]);
   endtask
 
   task automatic symbol_figure();
@@ -937,6 +1003,22 @@ module ofdmrx_tb;
     host_rst_n_i = 1'b1;
     write_register(meta[1][7:0], meta[2][15:0]);
     read_register(meta[1][7:0], shadow[meta[1][7:0]], '1, 1'b0, 1'b1);
+
+    // three symbol periods of host reset while every channel decodes
+    wait (current_slot >= int'(meta[0]));
+    $display("host reset of %0d host cycles at slot %0d, %0.1f ns", LONG_HOST_RESET_CYCLES, meta[0], $realtime);
+    host_cycle();
+    host_rst_n_i = 1'b0;
+    repeat (LONG_HOST_RESET_CYCLES) host_cycle();
+    host_rst_n_i = 1'b1;
+    host_cycle();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int owed = 0;
+      for (int i = 0; i < expected_packets[channel]; i++)
+        if (symbol_end_ns[channel][i] >= host_fall_ns && ready_before_release(channel, i)) owed++;
+      if (owed == 0) fail($sformatf("no symbol of channel %0d ends in the host reset early enough to be dropped", channel));
+      owed_drops[channel] = owed;
+    end
   endtask
 
   // the expected packets are the model's own decoding, errors included
@@ -1081,7 +1163,11 @@ module ofdmrx_tb;
       expected_next[stream] = 0;
       expected_packets[stream] = 0;
       expected_bytes[stream] = 0;
-      if (stream < CHANNELS) data_packets[stream] = 0;
+      if (stream < CHANNELS) begin
+        data_packets[stream] = 0;
+        dropped_packets[stream] = 0;
+        owed_drops[stream] = 0;
+      end
       expected_resync[stream] = 0;
       received_count[stream] = 0;
     end
@@ -1095,6 +1181,7 @@ module ofdmrx_tb;
     case_dir = {"tests/cases/", test_name};
     load_vectors();
     set_resync_points();
+    map_symbol_ends();
     vectors_loaded = 1'b1;
     if (error_count > 0) finish_run();
 
