@@ -180,6 +180,17 @@ def build(seed):
     # the last frame leaves with exactly DRAIN zero pushes
     stimulus.zeros(DRAIN, stall_random)
     stimulus.idle(40)
+
+    # Three frames since the last reset, so both frame pointers are odd when
+    # the next reset falls with the pipeline empty. A pointer that kept its
+    # value would pair the next frame with another frame's tag.
+    stimulus.frame("tone", tone(16383, 17, 16383), False, unpaced)
+    stimulus.zeros(DRAIN, unpaced)
+    stimulus.idle(10)
+    stimulus.reset(2)
+    stimulus.frame("random15", random_frame(rng, 16383), True, stall_random)
+    stimulus.zeros(DRAIN, stall_random)
+    stimulus.idle(40)
     return stimulus
 
 
