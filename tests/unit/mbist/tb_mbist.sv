@@ -191,14 +191,16 @@ module tb_mbist;
     .bist_addr(bist_addr), .bist_din({64{bist_data[3]}})
   );
 
-  // pass scheduler stand-in: acknowledges a few cycles after the request
+  // Pass scheduler stand-in. It acknowledges a request a few cycles after it
+  // rises, and drops the acknowledge in the cycle after it falls, as the pass
+  // scheduler does, so the request must not fall before the last BIST_EN.
   int ack_delay = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (bist_req != bist_ack) begin
       ack_delay <= ack_delay + 1;
-      if (ack_delay == 4) begin
+      if (ack_delay == 4 || !bist_req) begin
         bist_ack <= bist_req;
         ack_delay <= 0;
       end
