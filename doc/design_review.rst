@@ -106,12 +106,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - Channel 0 at option 1 MCS6 and channel 1 at option 2 MCS0, ACS_UNITS = 16. Channel 1's payload symbol 7 has a pass 3 job of 42 steps whose snapshot is due after 6 steps. The job waits behind channel 0's pass 3 and starts in the cycle that job ends, so it reaches the snapshot after 24 cycles. The third metric bank then still holds channel 0's end metrics for the best-state search (32 pairs, about 34 cycles) and their 22 writes to words 200 to 221. The snapshot has nowhere to go, so it either overwrites channel 0's end metrics or is lost. The same occurs at ACS_UNITS = 32 with D = 6 or 12 and at 64 with D = 6, 12 or 24.
      - medium
      - The decoder holds a pass 3 job at its snapshot step until the third metric bank has finished the previous job's search and end-metric writes, at most about 34 cycles and only for D below 36, and the bank takes no start metrics while a running job owes its snapshot (specification, Memory order in pass 3).
-     - Decoder unit test at ACS_UNITS 16, 32 and 64 with short pass 3 jobs behind pass 3 jobs, every saved word checked (190, 68 and 307 cycles of hold). Datapath unit test with option 2 MCS0 beside option 1 MCS6 at 16, 32 and 64 against the model (2, 18 and 26 cycles of hold). No bench run has this mix yet.
+     - Decoder unit test at ACS_UNITS 16, 32 and 64 with short pass 3 jobs behind pass 3 jobs, every saved word checked (190, 68 and 307 cycles of hold). Datapath unit test with option 2 MCS0 beside option 1 MCS6 at 16, 32 and 64 against the model (2, 18 and 26 cycles of hold). Bench run ``test=host_reset`` at ACS_UNITS 16, which fails at the decoder's assertion that a snapshot enters only a free bank when the hold is removed. Its packets alone do not show the missing hold, because by the snapshot step the end metrics of the MCS6 job are already saved and only its best-state search is disturbed, which the 54 discarded steps of its traceback absorb.
    * - DR-20
      - Sustained workload with ``host_rst_n_i`` low from 100 us to 300 us after channel 3's symbol n ends. No packet enters the crossing while the host side is in reset, so channel 3's packet, ready about 117 us after its symbol, stays in words 104 to 114, and symbol n + 1 may not start its first pass. Symbol n + 2 ends at 240 us while n + 1 still waits, a case for which the specification gives no outcome, and from about 265 us symbol n + 3 overwrites the samples of n + 1. Decoding stops against the interface's host reset row, and the frame goes on with a symbol missing and no frame aborted packet. The output buffer before the replay stalled pass 3 in the same way.
      - medium
      - While the host side is in reset, the packet unit reads each data packet out of the channel memory and descrambles it, and the transmit crossing drops it whole, so every channel goes on to its next symbol (specification, Resets, BIST and frame ends; *Interface*, Resets).
-     - Host link unit test, in which data packets keep leaving the core during a host reset (it fails on the transmit side of ``eab53d4``). Bench run ``test=host_reset``. A host reset of three symbol periods in the sustained workload is not yet a bench run.
+     - Host link unit test, in which data packets keep leaving the core during a host reset (it fails on the transmit side of ``eab53d4``). Bench run ``test=host_reset``, with a host reset of three symbol periods while all four channels decode, which fails with the earlier drop rule of ``host_tx``.
    * - DR-21
      - Workload at ACS_UNITS = 64. In a workload run on the RTL of ``eab53d4`` with the decoder's job log, the four pass 3 jobs start 522, 516 and 512 cycles apart and take 289 cycles, and a 288-step job right behind another waits 98 cycles for the survivor ring. Behind a 342-step job that wait is about 206 cycles, but the idle gap after channel 0's pass 3 is only 179. Channel 1 then waits about 27 cycles, which shortens the next gap, so channel 2 waits about 60 and channel 3 about 97. ``symbol_cycles`` becomes about 7,890, not 7,800, so the ring wait does reach it. At ACS_UNITS = 32 every job right behind a pass 3 job waits about 36 cycles, which the budget leaves out.
      - low

@@ -776,7 +776,7 @@ The reference model in ``model/`` is bit-exact to this specification. It generat
    * - ``test=core_reset``
      - Core reset in mid-frame, a second BIST, a register read in the first allowed cycle, and new frames.
    * - ``test=host_reset``
-     - Host resets during the BIST report and inside a configuration packet, followed by an access in the first allowed cycle.
+     - Host resets during the BIST report and inside a configuration packet, followed by an access in the first allowed cycle. Then option 1 MCS6 on channels 0 and 2 beside option 2 MCS0 on channels 1 and 3, so that from payload symbol 6 of the MCS0 frames their third passes follow those of the MCS6 symbols and are held at their snapshot step. A host reset of three symbol periods falls in mid-frame. A data packet that was not sent before it may be lost if its symbol ended before the release, a packet whose symbol ended at least the ``symbol_cycles`` bound before the release must be lost, and every later packet must be correct.
    * - ``test=bist_packet``
      - BIST start packet during the sustained workload, frame aborted packets, and new frames after the BIST.
    * - ``test=regs``
