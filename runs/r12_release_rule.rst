@@ -163,3 +163,10 @@ The RTL followed on commit ``6019131`` (merged into main as ``d206ade``), with t
      - 76,989
 
 ``make ci-sim`` passed on ``d206ade`` (model tests, vectors check, unit benches, sign-off's lock, design, bench, coverage and mutants groups, both ``ACS_UNITS`` workloads, the four-state reset check and the own scripts' tests). The bench's 55 s is over the sign-off command's 40 s guideline, which it reports as a note. Six mutants survive, none in the changed code (a clock gate in the host_tx FIFO, ``high_pending`` of ``mbist_collar`` and ``frame_write_pointer`` of ``fft128`` without reset, a stuck ``rst_sync`` stage, ``rd_up`` of ``async_fifo`` and ``bist_req`` of ``mbist_ctrl``); they still need better tests. The bench has no run yet that mixes option 1 MCS6 with option 2 MCS0 to force the snapshot hold of DR-19, nor a host reset of several symbols during decoding for DR-20; the unit benches of ``pass_sched`` and the host link cover both.
+
+Bench cases and surviving mutants
+---------------------------------
+
+``test=host_reset`` now mixes option 1 MCS6 (channels 0 and 2) with option 2 MCS0 (channels 1 and 3) and holds ``host_rst_n_i`` low for 360 us, three symbol periods, while all four channels decode (commit ``afa81af``). It passes: each channel loses three data packets during the reset, two of which had to be lost, and every later packet matches. The snapshot hold of DR-19 occurs four times in it, 11 cycles each. A copy of ``host_tx`` with the earlier drop rule fails the run, and so does a copy of ``vit_dec`` without the hold, but only on the decoder's own assertion that a snapshot enters a free bank. Without assertions the missing hold leaves the packets right at this timing, so sign-off's mutant runs would not see it.
+
+With the core reset of ``test=core_reset`` moved past an odd FFT frame count (commit ``4b60363``), sign-off's mutants group catches 27 of 30 and 18 of 20 in control logic (``make function`` on ``fd45e92``, bench 10 of 10 in 56 s). Of the survivors, ``bist_req`` of ``mbist_ctrl`` is killed by the BIST unit bench but moves the end of the BIST by only about a cycle at the pins, which the specification leaves free. Four are argued equivalent, not killed: ``high_pending`` of ``mbist_collar`` without reset (its only readers are held in reset until it is loaded), a stuck sample-domain ``rst_sync`` stage (the first handover reaches the core after the BIST that follows every core reset has halted the front ends), ``rd_up`` of the host_tx FIFO (it differs only for a host reset shorter than three core cycles in test mode) and an inverted clock on one host_tx FIFO entry gate (it differs only with ``test_mode_i`` high).

@@ -12,9 +12,9 @@ The picture is the final database of the second full pass (run record runs/r09_s
 |---|---|---|---|
 | Throughput, symbol end to its data packet | at most 15,900 cycles | 15,686 at ACS_UNITS 16, with the release rule's pass 3 replay | bench `test=workload`, `d206ade` |
 | Throughput at ACS_UNITS 64 | at most 15,900 cycles | 7,923 | `make acs`, `d206ade` |
-| Bench runs on the RTL | all pass, at most twelve, within the sign-off command's 40 s guideline | 10 of 10 pass; 55 s together, over the guideline (open) | `make ci-sim` on `d206ade` |
+| Bench runs on the RTL | all pass, at most twelve, within the sign-off command's 40 s guideline | 10 of 10 pass, with the DR-19 snapshot hold and a DR-20 host reset of three symbols in `test=host_reset`; 56 s together, over the guideline (open) | `make function`, `fd45e92` |
 | Line and branch coverage | at least 90 % each | 98.6 % and 97.8 % | sign-off coverage, `d206ade` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20; six survivors still need better tests (open) | sign-off mutants, `d206ade` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; of the survivors, `bist_req` of the BIST controller is killed only by its unit bench, and four are argued equivalent in run 12's record | sign-off mutants, `fd45e92` |
 | Synthesized size | at most 1.5 times the planned cells | 68,601 logic cells | sign-off size check on the scan-stitched placement of `5236a35` |
 | Core utilization | 52 % | 52.3 % (2084 um core, 2844 um die, 8.09 mm² at RTL freeze) | placement 11, `57f2ea2` |
 | Placed setup at slow, 1.08 V 125 C, 5 % OCV | about -0.38 ns at placement | -0.27 ns, TNS -1.54 ns | placement 11, `57f2ea2` |
