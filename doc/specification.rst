@@ -561,7 +561,7 @@ The pads sit on the sides of the signals they carry: the sample bus on the west,
    * - North, west to east
      - test_mode_i, scan_en_i, core_rst_n_i, host_rst_n_i, core_clk_i, vdd_n0, vss_n0, host_clk_i, iovdd_n0, iovss_n0, mbist_done_o, mbist_pass_o
 
-Macro placement follows the data flow. No edge of the core takes four 417 um macros, so the sample memories are split two and two, along the west edge (rotated, pins east) and the south edge (pins north), next to the front end and the FFT. The channel memories sit two on the north edge west of the keep-out (pins south) and two on the east edge south of it (rotated, pins west). The two FFT delay lines face each other across the FFT datapath in the southwest interior, and the two survivor banks face each other across the add-compare-select array toward the northeast interior, near the host transmit pads. The logic bands in front of the macros are 200 um deep, but the decoder's logic (about 0.32 mm\ :sup:`2`, half its registers and half the unnamed logic that synthesis flattens among them) needs about 600 um of the survivor banks' 785 um width at the placement density, so that band is 600 um. With 200 um the placer put the traceback and the survivor writers behind ``u_surv0``, and their nets ran round the bank's end (*Run 10: placed against routed parasitics*, *Run 14: third full pass*). Every macro's pin edge faces open logic, with halos of at least 40 um.
+Macro placement follows the data flow. No edge of the core takes four 417 um macros, so the sample memories are split two and two, along the west edge (rotated, pins east) and the south edge (pins north), next to the front end and the FFT. The channel memories sit two on the north edge west of the keep-out (pins south) and two on the east edge south of it (rotated, pins west). The two FFT delay lines face each other across the FFT datapath in the southwest interior, and the two survivor banks face each other across the add-compare-select array toward the northeast interior, near the host transmit pads. The logic bands in front of the macros are 200 um deep, but the decoder's logic (about 0.32 mm\ :sup:`2`, half its registers and half the unnamed logic that synthesis flattens among them) needs about 600 um of the survivor banks' 785 um width at the placement density, so that band is 600 um. With 200 um the placer put the traceback and the survivor writers behind ``u_surv0``, and their nets ran round the bank's end (*Run 10: placed against routed parasitics*, *Run 14: third pass to global routing*). Every macro's pin edge faces open logic, with halos of at least 40 um.
 
 Signals route on Metal1 to Metal5, with the router starting at Metal2. TopMetal1 and TopMetal2 carry power.
 

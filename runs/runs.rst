@@ -166,3 +166,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - \-
      - r13_handoff.rst
+   * - third pass to global routing
+     - ``0c76d5b``
+     - global routing: 13 overflows, then DPL-0036 in the repair; not routed
+     - -0.58 (tree)
+     - -7.3 (tree)
+     - 0.04 (shift, tree)
+     - 13 (global route)
+     - \-
+     - 1.529
+     - r14_third_pass.rst
