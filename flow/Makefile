@@ -17,7 +17,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) \
   $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/sources.mk $(FLOW_DIR)/config.mk
 FLOORPLAN_INPUTS = $(FLOW_DIR)/sdc/func.sdc $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/padring.tcl \
   $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rows.tcl $(FLOW_DIR)/pdn.tcl \
-  $(FLOW_DIR)/pad_straps.tcl $(FLOW_DIR)/config.mk
+  $(FLOW_DIR)/pad_straps.tcl $(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/config.mk
 PLACE_INPUTS = $(FLOW_DIR)/place_checks.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/config.mk
 CTS_INPUTS = $(FLOW_DIR)/clock_macros.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/sdc/func.sdc $(FLOW_DIR)/config.mk
 CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts_design.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/sdc/shift.sdc $(FLOW_DIR)/config.mk
@@ -45,7 +45,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts cts_repair grt route eco finish gds check_floorplan check_floorplan_bad power_sources core_area
+.PHONY: synth floorplan place cts cts_repair grt route eco finish gds check_floorplan check_floorplan_bad power_sources core_area \
+  correlate
 
 synth:
 	$(call run_stage,synth,1_2_yosys.v,$(SYNTH_INPUTS),,yosys -V,$(ORFS) do-yosys-canonicalize do-yosys)
@@ -124,6 +125,14 @@ check_floorplan_bad: place
 # feed points for the sign-off configuration's [power] sources
 power_sources: floorplan
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) $(FLOW_DIR)/power_sources.tcl
+
+# Wire lengths and parasitics of the worst setup paths and of the worst slew and
+# capacitance nets, by Steiner estimate, global route and extraction. Sign-off's
+# slow-corner SPEF can be given as CORRELATE_SPEF.
+CORRELATE_ODB ?= $(RESULTS)/6_final.odb
+correlate:
+	CORRELATE_ODB=$(CORRELATE_ODB) CORRELATE_REPORT=$(FLOW_WORK)/$(basename $(notdir $(CORRELATE_ODB)))_correlate.txt \
+	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/correlate.tcl
 
 # core corners in um, for the keep-out check of the stream
 core_area:

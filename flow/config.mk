@@ -22,6 +22,9 @@ export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p
 export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export CORNERS = slow fast
 
+# parasitics estimated from the correlation of a routed pass with its extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ABC_AREA = 1

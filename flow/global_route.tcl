@@ -1,9 +1,3 @@
-# Set here rather than at the floorplan, where the placer would read them too
-# and spread the cells for routing room that only the router needs.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
 # The repair after global routing legalizes as it buffers, and a buffer that
 # it puts deep inside the keep-out is beyond the legalizer's reach (DPL-0036 on
 # wire49983 and wire50468). A net's buffers lie within the box of its pins, so
