@@ -166,3 +166,23 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - \-
      - r13_handoff.rst
+   * - run 10a, router's adjustments at placement
+     - before ``605cf0b``
+     - global route, stopped with 29 overflows (GRT-0116)
+     - -1.555 (after the tree)
+     - -62.3
+     - +0.03 (after the tree)
+     - 29
+     - \-
+     - 1.738 (after the tree)
+     - r10_correlation.rst
+   * - run 10, calibrated RC and one set of adjustments
+     - ``605cf0b``
+     - global route
+     - -4.846 (global-route estimate)
+     - -1721
+     - +0.03 (after the tree)
+     - 0
+     - \-
+     - 1.730 (after the tree)
+     - r10_correlation.rst
