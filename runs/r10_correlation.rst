@@ -40,7 +40,55 @@ The tree stage's own report (-0.41 ns, both corners loaded) comes before the leg
 Detours
 -------
 
-The worst endpoints collapse to a few nets, listed here from the table with the calibrated RC and sign-off's extraction (lengths in um, C in fF):
+The 30 worst endpoints of the routed database fall into six groups. Their slack in ns, with the calibrated RC for the estimates and sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Ranks
+     - Extracted
+     - Global route
+     - Steiner
+     - Detoured nets
+   * - traceback ``pair_metric``
+     - 1, 3, 8, 16, 17, 24
+     - -5.955 to -4.239
+     - -5.361 to -3.958
+     - -0.392 to -0.220
+     - ``_084253_``, ``net35556`` to ``net35558`` round ``u_surv0``
+   * - BIST collar ``pass``, ``br_data[0]``
+     - 2, 25
+     - -5.758, -4.198
+     - -5.739, -3.634
+     - -0.406, -0.151
+     - ``_029867_``, ``_032815_`` round ``u_fft_dly1``
+   * - add-compare-select gate enables
+     - 4 to 7, 9 to 13, 15, 27, 29
+     - -5.102 to -4.180
+     - -4.916 to -4.137
+     - -0.392 to +0.155
+     - ``_060859_``, ``_061166_``, ``net36652``, ``net48185`` round ``u_surv0``
+   * - decoder ``branch_valid``
+     - 14
+     - -4.482
+     - -4.438
+     - -0.136
+     - the same four
+   * - deinterleaver ``row_valid``, ``use_column``, ``phase``
+     - 18, 19, 21 to 23, 26, 28, 30
+     - -4.287 to -4.176
+     - -4.312 to -4.178
+     - -0.071 to +0.157
+     - the same four
+   * - ``u_fft_dly1`` ``b_read_issued``
+     - 20
+     - -4.269
+     - -3.647
+     - +2.423
+     - ``_000192_``, ``_046253_`` round ``u_fft_dly1``
+
+The main nets, from the table with the same sources (lengths in um, C in fF):
 
 .. list-table::
    :header-rows: 1
