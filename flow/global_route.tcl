@@ -5,6 +5,25 @@
 # of the repair (see below).
 set ::env(SKIP_INCREMENTAL_REPAIR) 0
 
+# Long-wire buffers of the repair still landed beyond any row's reach
+# (DPL-0036 on wire53552 and wire53729), so every legalization of the stage
+# first moves such cells back into the core, outside the keep-out.
+source [file join [file dirname [info script]] keepout.tcl]
+rename ::detailed_placement ::detailed_placement_stock
+proc ::detailed_placement {args} {
+  clear_keepout
+  ::detailed_placement_stock {*}$args
+}
+
+# With parasitics fitted to extraction global route reads every detour in
+# full, so the repair works on the worst tenth of the violating endpoints and
+# its iterations are bounded, to keep the stage to minutes.
+set ::env(TNS_END_PERCENT) 10
+rename ::repair_timing_helper ::repair_timing_unbounded
+proc ::repair_timing_helper {args} {
+  ::repair_timing_unbounded -max_iterations 1500 {*}$args
+}
+
 # Output pads beside the keep-out are reached around it, through the channel
 # between the core and the pads, which is out of any row's reach. Each such
 # pad is driven from a buffer at the keep-out's nearest corner, so that no
