@@ -1,15 +1,28 @@
-# Set here rather than at the floorplan, where the placer would read them too
-# and spread the cells for routing room that only the router needs.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
 # The repair after global routing legalizes as it buffers, and a buffer that
 # it puts deep inside the keep-out is beyond the legalizer's reach (DPL-0036 on
 # wire49983 and wire50468). A net's buffers lie within the box of its pins, so
 # only nets whose pins span the keep-out are at risk, and those are left out
 # of the repair (see below).
 set ::env(SKIP_INCREMENTAL_REPAIR) 0
+
+# Long-wire buffers of the repair still landed beyond any row's reach
+# (DPL-0036 on wire53552 and wire53729), so every legalization of the stage
+# first moves such cells back into the core, outside the keep-out.
+source [file join [file dirname [info script]] keepout.tcl]
+rename ::detailed_placement ::detailed_placement_stock
+proc ::detailed_placement {args} {
+  clear_keepout
+  ::detailed_placement_stock {*}$args
+}
+
+# With parasitics fitted to extraction global route reads every detour in
+# full, so the repair works on the worst tenth of the violating endpoints and
+# its iterations are bounded, to keep the stage to minutes.
+set ::env(TNS_END_PERCENT) 10
+rename ::repair_timing_helper ::repair_timing_unbounded
+proc ::repair_timing_helper {args} {
+  ::repair_timing_unbounded -max_iterations 1500 {*}$args
+}
 
 # Output pads beside the keep-out are reached around it, through the channel
 # between the core and the pads, which is out of any row's reach. Each such
