@@ -46,7 +46,7 @@ With ``-allow_congestion`` the route went on to the repair after global routing,
 What followed
 -------------
 
-The correlation of run 10 found the same two buffers beyond any row's reach and moved them back before each legalization of the stage (``clear_keepout`` before every ``detailed_placement``), which let the repair legalize. With the layer adjustments and RC of run 10, global routing of the same floorplan ended with no overflow. That flow is the one committed after this run; it has not yet been taken through detailed routing.
+The correlation of run 10 put the fitted wire RC and one set of layer adjustments into the flow, and wraps every legalization of the global-route stage with ``clear_keepout``, which moves cells out of the keep-out and back into the core first. In a build of that flow (``228a1d2``) on the same sources, global routing ended with no overflow (22.7 % of the derated resources), the design repair inserted 125 buffers and legalized with no cell to move, and the setup repair, bounded to the worst tenth of the 1,646 failing endpoints, left -1.425 ns (TNS -293 ns) with global-route parasitics and the fitted RC, on an FFT multiplier path. That build was still in its hold repair when this record was written. It is the flow committed after this run, and it has not yet been taken through detailed routing.
 
 Not run
 -------

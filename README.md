@@ -25,11 +25,13 @@ The picture is the final database of the second full pass (run record runs/r09_s
 | Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 26.1 % of DCCURRENTDENSITY (37.3 % of the allowance), on a Metal1 rail | second full pass, `0c4a1fc` |
 | Workload power | recorded | 36.5 mW, sustained decoding after the power-on BIST | second full pass, `0c4a1fc` |
 | BIST power | below the workload's | 39.9 mW routed, above it; with per-group write data the BIST window draws 6.0 mW less at placement, an estimate of about 33.9 mW routed (open until routed) | second full pass, `0c4a1fc`; run 11, `e6d0b72` |
-| DRC and LVS of the final GDS | clean | DRC fails one Metal2 and Metal3 density window over the keep-out; LVS clean; antenna 2 nets (open) | second full pass, `0c4a1fc` |
+| DRC and LVS of the final GDS | clean | DRC fails one Metal2 and Metal3 density window over the keep-out; LVS clean; antenna 2 nets (open). The denser fill of `fb660aa` clears that window: sign-off DRC of the second pass's stream filled again found no marker | second full pass, `0c4a1fc`; fill of `fb660aa` on that stream |
 | BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,005 flip-flops flush | second full pass, `0c4a1fc` |
 | Four-state reset, keep-out, floorplan rules on the final design | pass | pass | second full pass, `0c4a1fc` |
 
-The design is not signed off. The second full pass (run record runs/r09_second_pass.rst) repairs slew and capacitance after the clock tree and hold in scan shift, and fills every metal layer. Against the first pass, all but one density window, the shift-mode tester-input hold, IR drop and current density now pass, and the slew, capacitance and antenna misses fell by about half. Setup, the functional hold and removal misses, the clock-pin slew at the decoder's metric banks and the BIST's power miss. The setup paths carry routing detours that placement parasitics cannot see, and the repair on routed parasitics (the ECO stage, `make -C flow eco`) did not finish its incremental route. Each miss stands in signoff/pending with its figure and cause.
+The design is not signed off, and the second full pass (run record runs/r09_second_pass.rst) holds the chip's routed figures. It repairs slew and capacitance after the clock tree and hold in scan shift, and fills every metal layer. Setup, the functional hold and removal, the clock-pin slew at the decoder's metric banks, the BIST's power and one density window miss there. Each miss stands in signoff/pending with its figure and cause.
+
+Since then, run 10 (runs/r10_correlation.rst) traced the 5.5 ns between placed and routed setup to nets that run round the interior macros (about 1.9 ns), to the platform's wire RC (about 2.1 ns) and to sign-off's 12 % more capacitance at the slow corner (1.0 ns). The flow now estimates with RC fitted to extraction and one set of layer adjustments, the decoder's band between the survivor banks is 600 um instead of 200, and the repair after global routing runs again. The release rule of design review row DR-14 (run 12) and the BIST's write data per group (run 11) changed the RTL, the fill clears the density window, and `make handoff` builds the views for chip integration (run 13). The third pass (run 14) with these sources stopped at global routing, before the committed flow's last changes, so none of them has been measured on a routed database yet.
 
 The chip is one flat level, so sign-off's timing is already flat, and no separate flat-timing script is needed.
 
