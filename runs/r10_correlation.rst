@@ -331,14 +331,57 @@ Run 10's global-route figure is the first estimate that the routed result can be
 Repair after global routing
 ---------------------------
 
-Since global routing is the first stage that sees the detours, a repair there was tried on run 10's databases, outside the flow. On ``5_1_grt.odb``, ``repair_design`` with ``-max_wire_length 10000`` and the stock order (repair, then legalization inside an incremental route, with ``clear_keepout`` before it) legalized without DPL-0036 and took setup from -4.846 to -2.152 ns, and ``repair_timing`` (1,500 iterations, 10 % of the endpoints) to -0.821 ns. The incremental global route after it then stopped with congestion (GRT-0116), and the same repair with ``global_route -start_incremental`` opened before ``repair_design`` stopped with GRT-0183 (heap underflow). Routing the tree database again without pin access, as a hook before the stage's own route would, gave -8.973 ns before repair instead of -4.846 ns, because the same nets went round other ends of the macros, and repair from there reached -2.268 ns. A repair at global route therefore aims at whichever detour the router happened to pick, and it stays out of the flow until the detours are gone.
+Since global routing is the first stage that sees the detours, a repair there was tried on run 10's databases, outside the flow. On ``5_1_grt.odb``, ``repair_design`` with ``-max_wire_length 10000`` and the stock order (repair, then legalization inside an incremental route, with ``clear_keepout`` before it) legalized without DPL-0036 and took setup from -4.846 to -2.152 ns, and ``repair_timing`` (1,500 iterations, 10 % of the endpoints) to -0.821 ns. The incremental global route after it then stopped with congestion (GRT-0116), and the same repair with ``global_route -start_incremental`` opened before ``repair_design`` stopped with GRT-0183 (heap underflow). Routing the tree database again without pin access gave -8.973 ns before repair instead of -4.846 ns, because the same nets went round other ends of the macros, and repair from there reached -2.268 ns. A repair at global route therefore aims at whichever detour the router happened to pick, as long as many nets pass round a macro.
+
+The floorplan of ``0c76d5b`` widened the decoder's band between the survivor banks to 600 um and put the stock repair after global routing back into the flow. On those sources the stage stopped with DPL-0036 on two long-wire buffers (run 14), so ``228a1d2`` runs ``clear_keepout`` before every legalization of the stage and bounds the timing repair to the worst tenth of the endpoints and 1,500 iterations.
+
+Third pass with the committed flow
+----------------------------------
+
+The sources of ``0c76d5b`` were taken to global route with the flow of ``228a1d2`` at 4 threads (``make -C flow grt NUM_CORES=4`` in a separate build, the same build that run 14 describes as unfinished). The stage took 27 minutes and ended without error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the global-route stage
+     - Result
+   * - global route
+     - no overflow, 8.40 m, 2 min 6 s
+   * - design repair
+     - 81 slew and 49 capacitance violations, 125 buffers in 123 nets, no cell moved out of the keep-out
+   * - setup repair (164 of 1,646 endpoints)
+     - -1.735 to -1.425 ns, TNS -339.9 to -293.0 ns
+   * - hold repair
+     - -0.703 to -0.167 ns, TNS -163.6 to -1.8 ns, 92 buffers, stopped at the 1,500-iteration bound (RSZ-0064)
+   * - usage of Metal2 to Metal5 after the repair
+     - 38.4, 35.2, 19.0 and 9.0 % of the derated resources
+
+Timed afterwards with ``flow/correlate.tcl`` at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database of the third pass, committed flow
+     - Steiner estimate, WNS / TNS (ns)
+     - Global-route estimate, WNS / TNS (ns)
+   * - placement
+     - -0.369 / -19.1
+     - \-
+   * - tree
+     - -1.056 / -32.5
+     - \-
+   * - global route, after its repair
+     - -0.965 / -60.3
+     - -1.436 / -748.8
+
+The worst endpoints at global route are now the FFT's multiplier (``u_fft/u_multiply1``) and the equalizer's ``q2_low`` and ``x_tre`` registers, and of the nets on the 30 worst paths only one (``net36057``, 155 um by Steiner and 558 um in global routing, in the channel west of ``u_fft_dly0``) is longer than three times its Steiner estimate. At global route only two nets outside the pads miss a slew or capacitance limit (``core_clk`` at 1.57 ns against 1.20 ns, and ``net52839`` at 0.31 pF against 0.30 pF). The second pass's routed database had 327 slew and 90 capacitance pins over at sign-off. If the correlation of the second pass holds here, detailed routing should read about -1.5 ns.
 
 Next
 ----
 
-The detours come from the floorplan, and only a floorplan change removes them: the interior macros must stop standing across the logic that connects to them. Turned upright (R90 or R270), each would be 119 to 137 um wide and 703 to 785 um tall, Metal5 would cross it from east to west (the turned macros take their supply from TopMetal1, so their Metal5 carries no strap), and a net from north to south would pass beside it instead of round its end. The other way is to widen the bands, or to give the survivor banks and the delay lines a core edge, so that the logic fits on the pin side. Either is an architecture change under the design review's rules. After it, the repair at global route above can be taken into the flow, with the long-wire limit and the keep-out clearing that it needed here.
+The detours still come from the floorplan. The survivor banks now leave the decoder room, but ``u_fft_dly0`` and ``u_fft_dly1`` still stand across the FFT's logic with a 200 um band between them, and their west ends carry the north-south traffic that overflowed in runs 10a and 14. Turned upright (R90 or R270), a delay line would be 137 um wide and 703 um tall, Metal5 would cross it from east to west (the turned macros take their supply from TopMetal1, so their Metal5 carries no strap), and a net from north to south would pass beside it instead of round its end. Either that or a wider FFT band is an architecture change under the design review's rules. The hold repair after global routing needs more than the 1,500 iterations that bound the setup repair, or a bound of its own.
 
 Not checked
 -----------
 
-Detailed routing, extraction and sign-off were not run with the new settings, so the routed slack, the detailed router's runtime and its violations with the lower Metal2 and Metal3 reserve are not known. The RC fit rests on this design's one routed pass and on the slow and fast factors of sign-off's SPEF. Slack was compared at the slow corner only, and hold was not correlated. The run 10a and run 10 figures come from one run each. The picture of the detours was drawn for the diagnosis only and is not kept.
+Detailed routing, extraction and sign-off were not run with the new settings, so the routed slack, the detailed router's runtime and its violations with the lower Metal2 and Metal3 reserve are not known. The RC fit rests on this design's one routed pass and on the slow and fast factors of sign-off's SPEF. Slack was compared at the slow corner only, and hold was correlated nowhere. Runs 10a, 10 and the third pass with the committed flow come from one run each. The picture of the detours was drawn for the diagnosis only and is not kept.

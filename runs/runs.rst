@@ -196,3 +196,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - 1.529
      - r14_third_pass.rst
+   * - third pass, committed flow to global routing
+     - ``0c76d5b`` sources, ``228a1d2`` flow
+     - global route with its repair
+     - -1.436 (global-route estimate)
+     - -748.8
+     - -0.167 (global route)
+     - 0
+     - \-
+     - 1.803 (global route)
+     - r10_correlation.rst
