@@ -71,17 +71,17 @@ The plan was reviewed against the requirements by working concrete cases through
      - All twelve macros under March C- at once draw about 69.5 mW, several times the macro power of the sustained run that sizes the grid.
      - medium
      - The BIST runs the macros in four groups of three. Its write data is held per group and port, so that reads and idle macros leave their data pins still.
-     - Sign-off power of the power-on BIST window beside the sustained workload's, from one workload run (``make bist-power-final``). The second full pass measured 39.93 against 36.51 mW, a miss. Holding the write data lowers the BIST by 6.0 mW at placement (run record *Run 11: BIST power*), to an estimated 33.9 mW routed. The routed figure is not yet measured.
+     - Sign-off power of the power-on BIST window beside the sustained workload's, from one workload run (``make bist-power-final``). The second full pass measured 39.93 against 36.51 mW, a miss. With the write data held per group (run record *Run 11: BIST power*), the release run measured 34.21 against 37.28 mW on the routed database (run record *Run 15: release run*).
    * - DR-13
      - SRAM inputs need up to 0.85 ns of hold at the slow corner against about 0.36 ns from a launching flip-flop, which would take 770 to 1,500 delay cells.
      - low
      - The macro clock pins sit on their own branch about 0.6 ns ahead of the surrounding flip-flops.
-     - Routed timing, hold at slow and fast, with the hold-buffer count in runs/. The first tree met hold at both corners with 1,953 hold buffers; routed timing is not yet run.
+     - Routed timing, hold at slow and fast, with the hold-buffer count in runs/. The first tree met hold at both corners with 1,953 hold buffers. In the release run the worst functional hold path at slow ends at a pin of ``u_chn_mem0`` and meets by 0.068 ns, and the worst paths of the hold misses that it reports end at registers (run record *Run 15: release run*).
    * - DR-14
      - Each job traces back from its own last step and sends its bits at once, so the last bits of every symbol rest on at most a few later coded bits. Option 2 at MCS0 has 6 steps per symbol, so no bit sees more than 5 later steps where K = 7 needs about 35.
      - high
      - A bit is released only after 36 later trellis steps have been decided, 54 at rate 3/4. Pass 3 replays the last steps of the trellis from a metric snapshot and the kept soft values in channel-memory words 222 to 255, and releases the steps that have that many decided steps behind them. The packet buffer moves to the tone words 104 to 114 (specification, Release of decoded bits). The RTL carries it in ``pass_sched``, ``deint``, ``vit_dec``, ``vit_traceback`` and ``dp_packet``.
-     - Model tests of the release against one continuous decoding for every option and MCS, and of the bit errors of both rules. Every bench run on the model's vectors, among them ``test=release_window``, which the earlier rule fails. Decoder and datapath unit tests. Workload at ACS_UNITS 16 and 64 (``symbol_cycles`` 15,686 and 7,923 on the sources of ``6019131``).
+     - Model tests of the release against one continuous decoding for every option and MCS, and of the bit errors of both rules. Every bench run on the model's vectors, among them ``test=release_window``, which the earlier rule fails. Decoder and datapath unit tests. Workload at ACS_UNITS 16 and 64 (``symbol_cycles`` 15,686 and 7,923 on the sources of ``6019131``). The release run's gate-level simulation of every bench test, ``test=release_window`` among them, on the final netlist (run record *Run 15: release run*).
    * - DR-15
      - No unit decodes the PHY header, so a job's MCS, the frame length and the scrambler seed have no source, and header symbols would be sent out as data.
      - high

@@ -206,3 +206,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - 1.803 (global route)
      - r10_correlation.rst
+   * - release run (``make signoff``, clean checkout)
+     - ``92dbd0f``
+     - GDS and one whole sign-off run with ``--record``, SIGNOFF FAIL; own checks and hand-off pass
+     - -1.301
+     - -372
+     - -0.616 (shift), -0.105 (func, fast)
+     - 0
+     - 1 density window (AFil.g2), 3 antenna nets
+     - 1.804
+     - r15_release.rst

@@ -4,34 +4,50 @@ ofdmrx is a four-channel IEEE 802.15.4g MR-OFDM receive baseband (options 1 and 
 
 ![placed layout](runs/layout.png)
 
-The picture is the final database of the second full pass (run record runs/r09_second_pass.rst), drawn by `make picture` (scripts/layout_png.py).
+The picture is the final database of the release run (run record runs/r15_release.rst, commit `92dbd0f`), drawn by `make picture` (scripts/layout_png.py).
+
+## Release 1.0
+
+Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss stands in signoff/pending with its figure, cause and the attempts made. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The commits after `92dbd0f` add only the run's records, the regenerated open items and the documents' figures.
 
 ## Targets and results
 
+Every figure below comes from the release run (`make signoff` on `92dbd0f`) unless the row names another run.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, symbol end to its data packet | at most 15,900 cycles | 15,686 at ACS_UNITS 16, with the release rule's pass 3 replay | bench `test=workload`, `d206ade` |
+| Throughput, symbol end to its data packet | at most 15,900 cycles | 15,686 at ACS_UNITS 16, with the release rule's pass 3 replay | release run (sign-off goals), `92dbd0f` |
 | Throughput at ACS_UNITS 64 | at most 15,900 cycles | 7,923 | `make acs`, `d206ade` |
-| Bench runs on the RTL | all pass, at most twelve, within the sign-off command's 40 s guideline | 10 of 10 pass, with the DR-19 snapshot hold and a DR-20 host reset of three symbols in `test=host_reset`; 56 s together, over the guideline (open) | `make function`, `fd45e92` |
-| Line and branch coverage | at least 90 % each | 98.6 % and 97.8 % | sign-off coverage, `d206ade` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; of the survivors, `bist_req` of the BIST controller is killed only by its unit bench, and four are argued equivalent in run 12's record | sign-off mutants, `fd45e92` |
-| Synthesized size | at most 1.5 times the planned cells | 68,601 logic cells | sign-off size check on the scan-stitched placement of `5236a35` |
-| Core utilization | 52 % | 52.3 % (2084 um core, 2844 um die, 8.09 mm² at RTL freeze) | placement 11, `57f2ea2` |
-| Placed setup at slow, 1.08 V 125 C, 5 % OCV | about -0.38 ns at placement | -0.27 ns, TNS -1.54 ns | placement 11, `57f2ea2` |
-| Setup and hold after routing, every mode | met | setup -5.95 ns slow, -0.49 ns typical; hold -0.61 ns func and shift, removal -0.41 ns fast (open) | second full pass, `0c4a1fc` |
-| Slew and capacitance | Liberty's and the SDC's limits | 327 slew and 90 capacitance pins over at slow (open) | second full pass, `0c4a1fc` |
-| Clock-pin slew | at most 150 ps | 972.5 ps at typical, 212 pins (open) | second full pass, `0c4a1fc` |
-| Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | 0.13 % VDD, 0.14 % VSS | second full pass, `0c4a1fc` |
-| Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 26.1 % of DCCURRENTDENSITY (37.3 % of the allowance), on a Metal1 rail | second full pass, `0c4a1fc` |
-| Workload power | recorded | 36.5 mW, sustained decoding after the power-on BIST | second full pass, `0c4a1fc` |
-| BIST power | below the workload's | 39.9 mW routed, above it; with per-group write data the BIST window draws 6.0 mW less at placement, an estimate of about 33.9 mW routed (open until routed) | second full pass, `0c4a1fc`; run 11, `e6d0b72` |
-| DRC and LVS of the final GDS | clean | DRC fails one Metal2 and Metal3 density window over the keep-out; LVS clean; antenna 2 nets (open). The denser fill of `fb660aa` clears that window: sign-off DRC of the second pass's stream filled again found no marker | second full pass, `0c4a1fc`; fill of `fb660aa` on that stream |
-| BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,005 flip-flops flush | second full pass, `0c4a1fc` |
-| Four-state reset, keep-out, floorplan rules on the final design | pass | pass | second full pass, `0c4a1fc` |
+| Bench runs on the RTL | all pass, at most twelve, within the sign-off command's 40 s guideline | 10 of 10 pass (15 of 15 items); the runs took 42 s, over the guideline (open) | release run, `92dbd0f` |
+| Line and branch coverage | at least 90 % each | 98.6 % and 97.8 % | release run, `92dbd0f` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; of the survivors, `bist_req` of the BIST controller is killed only by its unit bench, and four are argued equivalent in run 12's record | release run, `92dbd0f` |
+| Synthesized size | at most 1.5 times the planned cells | 76,591 logic cells, buffers and ties aside (bar 96,000) | release run, `92dbd0f` |
+| Core utilization | 52 % (band of 52 ± 2 %) | 53.4 % of the 2083 um core, cells 1.542 mm² and macros 0.775 mm² at placement | release run (floorplan check), `92dbd0f` |
+| Die area | at most 8,088,336 um² | 8,088,336 um² (2844 um square) | release run, `92dbd0f` |
+| Setup after routing, func and mbist | met | -1.301 ns slow (TNS -372 ns, 950 endpoints), +1.855 ns typical, +3.676 ns fast (open) | release run, `92dbd0f` |
+| Hold after routing | met | func and mbist +0.068 slow, +0.016 typical, -0.105 ns fast; shift -0.616 slow, -0.291 typical, -0.282 ns fast (open) | release run, `92dbd0f` |
+| Recovery and removal | met | met at every corner and mode; removal at least +0.289 ns | release run, `92dbd0f` |
+| Slew and capacitance | Liberty's and the SDC's limits | 20 slew and 3 capacitance pins over at slow, one macro pin over at typical and fast (open) | release run, `92dbd0f` |
+| Clock-pin slew | at most 150 ps | 289.7 ps at typical, 44 pins of the write-back unit (open) | release run, `92dbd0f` |
+| `core_clk` port skew in shift | the sign-off limit of 1.2 ns | 0.97 ns | release run, `92dbd0f` |
+| Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | 0.137 % VDD, 0.162 % VSS | release run, `92dbd0f` |
+| Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 39.6 % of DCCURRENTDENSITY (56.6 % of the allowance), on a VSS Metal1 rail | release run, `92dbd0f` |
+| Workload power | recorded | 37.28 mW, sustained decoding after the power-on BIST | release run, `92dbd0f` |
+| BIST power | below the workload's | 34.21 mW | release run, `92dbd0f` |
+| DRC and LVS of the final GDS | clean | LVS clean; DRC fails one Activ density window (AFil.g2) over the keep-out; 3 antenna nets (open) | release run, `92dbd0f` |
+| BIST and scan shift on the final netlist | pass | BIST passes (done at 236.4 us); 8 chains, 12,269 flip-flops flush | release run, `92dbd0f` |
+| Four-state reset, keep-out, floorplan rules, routed layers on the final design | pass | pass | release run, `92dbd0f` |
 
-The design is not signed off, and the second full pass (run record runs/r09_second_pass.rst) holds the chip's routed figures. It repairs slew and capacitance after the clock tree and hold in scan shift, and fills every metal layer. Setup, the functional hold and removal, the clock-pin slew at the decoder's metric banks, the BIST's power and one density window miss there. Each miss stands in signoff/pending with its figure and cause.
+## Status
 
-Since then, run 10 (runs/r10_correlation.rst) traced the 5.5 ns between placed and routed setup to nets that run round the interior macros (about 1.9 ns), to the platform's wire RC (about 2.1 ns) and to sign-off's 12 % more capacitance at the slow corner (1.0 ns). The flow now estimates with RC fitted to extraction and one set of layer adjustments, the decoder's band between the survivor banks is 600 um instead of 200, and the repair after global routing runs again. The release rule of design review row DR-14 (run 12) and the BIST's write data per group (run 11) changed the RTL, the fill clears the density window, and `make handoff` builds the views for chip integration (run 13). The third pass (run 14) with these sources stopped at global routing, before the committed flow's last changes, so none of them has been measured on a routed database yet.
+Closed since the second full pass: the BIST draws less than the workload (design review row DR-12), recovery and removal are met, the functional hold is met at slow and typical, the `core_clk` port skew in shift is within its limit, the Metal2 and Metal3 density window over the keep-out passes, the clock-pin slew fell from 972 to 290 ps, and slew and capacitance misses from 327 and 90 pins to 20 and 3. The global-route estimate of setup came within 0.13 ns of sign-off, where the second pass was 5.5 ns apart (run 10 for the cause and the fix).
+
+Open, each in signoff/pending:
+
+- Setup at slow, -1.301 ns on the FFT's twiddle multiplication. The path has about 30 cell levels, and after routing its launch clock arrives 1.0 ns after its capture clock, because clock trunk nets run round the flat survivor bank `u_surv0` (run 15). Turning the survivor banks upright is the floorplan fix (run 16), and a register cut in the multiplication the RTL one.
+- Hold in scan shift (-0.616 ns) and at fast in func (-0.105 ns), one shift output (-0.018 ns), 20 slew and 3 capacitance pins, and 44 clock pins over 150 ps. No repair on routed parasitics ran, since the ECO stage (`make -C flow eco`) is not yet in the chain of `make signoff`.
+- Three antenna nets, and the Activ density window over the keep-out, which needs the denser fill that the metal layers got.
+- The bench takes 42 s against the 40 s guideline.
 
 The chip is one flat level, so sign-off's timing is already flat, and no separate flat-timing script is needed.
 
@@ -47,7 +63,7 @@ The test command, which `.ci/run` calls, is:
 
 It runs two sides in parallel. The simulation side runs the model's tests, regenerates the bench vectors into build/ and compares them with tests/cases/, runs every unit bench, runs `signoff run signoff/ofdmrx_chip.toml --only lock,design,bench,mutants`, the workload at ACS_UNITS 16 and 64, the four-state reset check on the RTL and the current-density script's own tests. The flow side runs synthesis, floorplan and placement, the floorplan and scan check with its refusal of a damaged copy, and `signoff run --early` on the placed database. It took 22 minutes on a clean checkout of commit `7469fda` at 15 cores, and runs the hand-off generators' refusal tests too.
 
-Other targets: `make vectors` regenerates tests/cases/ from model/gen_vectors.py, and `make synth`, `make floorplan` and `make place` run the flow stages in build/flow/. `make signoff` builds the chip from the committed files to GDS and then runs `signoff run signoff/ofdmrx_chip.toml` with every group, mode and corner, followed by the project's own checks on the final netlist, database and stream: scan flush through every chain, BIST, the four-state reset check, the floorplan rules, the routed layers (signal and clock wiring on Metal1 to Metal5, only bond pads above), the keep-out, the current density, and the BIST's power against the workload's from a second power analysis (`signoff/ofdmrx_chip_bist.toml`, over the power-on BIST of the same workload run). The first full pass took about 1.6 hours to GDS and 1.8 hours of sign-off at 8 threads on commit `8f96d77`. In the second, the flow took about 2.1 hours to GDS, and sign-off ran in parts beside it (one hour with LVS, DRC 31 minutes without the kit's extra rules). None of it is part of `make ci`, which now also runs the BIST power comparison on its own test inputs.
+Other targets: `make vectors` regenerates tests/cases/ from model/gen_vectors.py, and `make synth`, `make floorplan` and `make place` run the flow stages in build/flow/. `make signoff` builds the chip from the committed files to GDS and then runs `signoff run signoff/ofdmrx_chip.toml` with every group, mode and corner, followed by the project's own checks on the final netlist, database and stream: scan flush through every chain, BIST, the four-state reset check, the floorplan rules, the routed layers (signal and clock wiring on Metal1 to Metal5, only bond pads above), the keep-out, the current density, and the BIST's power against the workload's from a second power analysis (`signoff/ofdmrx_chip_bist.toml`, over the power-on BIST of the same workload run). The release run of `92dbd0f` took 2.0 hours to GDS, 42 minutes for the whole sign-off run and 2 hours 54 minutes in all at 8 threads. None of it is part of `make ci`, which now also runs the BIST power comparison on its own test inputs.
 
 `make handoff` writes the views for chip integration from a finished build and its whole sign-off run to build/handoff: the stream, a LEF abstract with the bond pads as pins, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins, SPEF per corner, the constraints of each mode, the pad order, and the peak-load IR and current-density reports with a drop map per rail. It takes about 3 minutes at 3 threads, and `make handoff-test`, part of `make ci`, shows each of its generators refusing a bad input. The integration notes in doc/ (*Integration*) describe the die for the team that packages it, and `make handoff-docs` copies the pad order and drop maps into doc/ and runs/.
 
