@@ -575,9 +575,9 @@ The peak load is the bench's sustained workload run. The requirement allows 2 % 
 Derivation from the load
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the second full pass (commit ``0c4a1fc``): the grid as its final database holds it, and the currents and drops of its sign-off run, as the hand-off reports give them (*Run 13: hand-off views*). The sign-off's IR analysis loads the core rails with 36.33 mW, the workload's 36.51 mW less the pads' own 0.17 mW. At 1.25 times that, each rail carries 1.25 × 36.33 mW / 1.2 V = 37.8 mA.
+The figures below are from the release run, a clean checkout of the release commit ``92dbd0f`` taken to the stream and signed off: the grid as its final database holds it, and the currents and drops of its sign-off run, as the hand-off reports give them (*Run 15: release run*). The sign-off's IR analysis loads the core rails with 37.07 mW, the workload's 37.28 mW less the pads' own 0.21 mW. At 1.25 times that, each rail carries 1.25 × 37.07 mW / 1.2 V = 38.6 mA.
 
-Five pads share each rail's current, 7.6 mA on average at 1.25 times the load. The three mid-side pads carry most of it, and the two south pairs, which share their side, carry less.
+Five pads share each rail's current, 7.7 mA on average at 1.25 times the load. The three mid-side pads carry most of it, and the two south pairs, which share their side, carry less.
 
 .. list-table::
    :header-rows: 1
@@ -590,16 +590,16 @@ Five pads share each rail's current, 7.6 mA on average at 1.25 times the load. T
      - South, east
    * - VDD pad (mA)
      - 11.2
-     - 9.9
-     - 10.3
-     - 3.0
-     - 3.4
+     - 10.2
+     - 10.6
+     - 3.1
+     - 3.5
    * - VSS pad (mA)
-     - 9.5
+     - 9.6
+     - 9.4
      - 9.1
-     - 8.9
-     - 5.9
-     - 4.4
+     - 6.0
+     - 4.5
 
 The grid is sized from these currents as follows.
 
@@ -615,16 +615,16 @@ The grid is sized from these currents as follows.
      - Current density alone asks for 11.2 mA / (0.7 × 15 mA/um) = 1.1 um. The width is set by resistance instead. 20 um of TopMetal1 has 1.05 mΩ per um (TopMetal2 0.73). If half of the west pad's 11.2 mA ran along the whole 1040 um half side, taken off evenly by the straps on the way, it would drop 3.1 mV, an eighth of the 24 mV allowed. A 5 um ring would take 12 mV.
    * - Mesh
      - TopMetal1 vertical and TopMetal2 horizontal straps, 8 um wide at a pitch of 60 um per rail, VDD and VSS 30 um apart, over the core and the keep-out. 34 (VDD) and 35 (VSS) TopMetal2 straps, and 1117 (VDD) and 1169 (VSS) 16-cut TopVia2 arrays where they cross.
-     - The mesh is a sheet of 0.109 Ω/sq in x and 0.158 Ω/sq in y per rail. A uniformly loaded square sheet fed at its edges drops 0.074 × R\ :sub:`sheet` × I at its centre, 0.074 × 0.13 Ω/sq × 37.8 mA = 0.37 mV. The pitch also sets the distance from any point of a Metal1 rail to its next via stack, 30 um at most.
+     - The mesh is a sheet of 0.109 Ω/sq in x and 0.158 Ω/sq in y per rail. A uniformly loaded square sheet fed at its edges drops 0.074 × R\ :sub:`sheet` × I at its centre, 0.074 × 0.13 Ω/sq × 38.6 mA = 0.37 mV. The pitch also sets the distance from any point of a Metal1 rail to its next via stack, 30 um at most.
    * - Metal1 rails
      - 0.44 um on every row boundary, 7.56 um apart per rail, ending on the TopMetal1 ring.
      - The cells' own rails. Between two stacks a rail carries the cells of at most 30 um of row on each side, and it is the layer nearest its limit (below).
    * - Via stacks, Metal1 to TopMetal1
-     - One wherever a rail crosses a TopMetal1 strap of its net: 19 cuts on each of Via1 to Via4 and 9 on TopVia1. 6245 on VDD and 6057 on VSS, and 220 more per rail of 49 cuts where the rails meet the ring.
-     - 37.8 mA over about 6,200 stacks is 6.1 uA per stack, 0.3 uA per Via1 cut against 0.28 mA allowed. The cut counts follow from the strap and rail widths, not from the current.
+     - One wherever a rail crosses a TopMetal1 strap of its net: 19 cuts on each of Via1 to Via4 and 9 on TopVia1. 6231 on VDD and 6071 on VSS, and 220 more per rail of 49 cuts where the rails meet the ring.
+     - 38.6 mA over about 6,200 stacks is 6.2 uA per stack, 0.3 uA per Via1 cut against 0.28 mA allowed. The cut counts follow from the strap and rail widths, not from the current.
    * - Straps over the macros
      - Upright macros: Metal5, 3 um wide at a pitch of 20 um per rail (50 per rail), with 36 to 54-cut Via4 arrays onto the Metal4 pins and 8 and 27-cut TopVia1 arrays up to the mesh. Turned macros, whose Metal4 pins run in Metal5's direction: TopMetal1, 4 um wide at a pitch of 20 um per rail (24 per rail), dropped onto the Metal4 pins.
-     - Every Metal4 supply pin is crossed at least once every 20 um, so a macro's current (0.7 mW in all at the workload, 14.6 mW during the BIST) never runs far on its own pins.
+     - Every Metal4 supply pin is crossed at least once every 20 um, so a macro's current (0.7 mW in all at the workload, 9.1 mW during the BIST) never runs far on its own pins.
 
 Result and margins
 ~~~~~~~~~~~~~~~~~~
@@ -638,17 +638,17 @@ Result and margins
      - Margin to 2 %
      - Worst point
    * - VDD
-     - 1.52 mV (0.127 %)
-     - 1.90 mV (0.159 %)
-     - 12.6 times
-     - ``clkbuf_5_2_0_core_clk`` at (877.7, 877.5)
+     - 1.640 mV (0.137 %)
+     - 2.050 mV (0.171 %)
+     - 11.7 times
+     - ``clkbuf_5_2_0_core_clk_regs`` at (1208.9, 877.5)
    * - VSS
-     - 1.73 mV (0.144 %)
-     - 2.16 mV (0.180 %)
-     - 11.1 times
-     - ``hold50716`` at (896.8, 880.9)
+     - 1.945 mV (0.162 %)
+     - 2.431 mV (0.203 %)
+     - 9.9 times
+     - ``clkload14`` at (648.4, 1062.0)
 
-Both worst points lie between the two FFT delay lines in the southwest interior, where the load is densest, about 600 um from the nearest feed points. The estimates above (3.1 mV in the ring and 0.37 mV in the mesh) bound the measured drop from above.
+Both worst points lie in the southwest quarter of the core beside the FFT delay lines, where the load is densest. The VDD worst point is on the same row as in the second full pass (*Run 13: hand-off views*), between the two delay lines, and has moved 331 um east from ``clkbuf_5_2_0_core_clk`` at (877.7, 877.5). The VSS worst point has moved from between the delay lines (``hold50716`` at (896.8, 880.9)) to the 200 um gap between the west end of ``u_fft_dly1`` and the sample memory ``u_smp_mem0`` on the west edge. They lie about 630 um (VDD) and 440 um (VSS) from the nearest feed points of their rails. The estimates above (3.1 mV in the ring and 0.37 mV in the mesh) bound the measured drop from above.
 
 Current density at 1.25 times the workload, as a share of each layer's DCCURRENTDENSITY (the limit is 70 %):
 
@@ -660,39 +660,39 @@ Current density at 1.25 times the workload, as a share of each layer's DCCURRENT
      - VSS
      - Worst element
    * - Metal1 rail
-     - 26.1 %
-     - 20.4 %
-     - 0.0917 mA on 0.44 um at (729.2, 877.0) in the row of the worst drop (VDD), and 0.0719 mA at (1949.3, 1871.1) just south of the keep-out (VSS)
+     - 32.9 %
+     - 39.6 %
+     - 0.1159 mA on 0.44 um at (1974.6, 1292.8) beside the clock buffer ``clkbuf_5_12_0_core_clk``, just beyond the southeast corner of ``u_surv0`` (VDD), and 0.1395 mA at (874.2, 880.7) between the two FFT delay lines (VSS)
    * - Via1 to Via4
-     - 2.4 %
-     - 2.8 %
+     - 3.6 %
+     - 3.8 %
      - Via1 of a 19-cut stack
    * - Metal2 to Metal4
-     - 2.0 %
-     - 2.5 %
-     - the stacks' landing pads and the macros' Metal4 pins
+     - 2.4 %
+     - 3.0 %
+     - the stacks' Metal2 landing pads, then the macros' Metal4 pins (1.8 % and 2.1 %)
    * - Metal5 macro straps
+     - 1.8 %
      - 1.7 %
-     - 1.6 %
-     - 3 um strap over an FFT delay line (VDD) and a channel memory (VSS)
+     - 3 um strap over the channel memory ``u_chn_mem0``
    * - TopVia1
-     - 0.9 %
-     - 1.1 %
+     - 1.3 %
+     - 1.4 %
      - 9-cut stack top
    * - TopMetal1
-     - 1.7 %
-     - 2.5 %
-     - ring beside the west VDD pad, and the north VSS pad's strap
+     - 1.8 %
+     - 2.6 %
+     - ring beside the east VDD pad, and the north VSS pad's strap
    * - TopVia2
      - 1.4 %
-     - 1.8 %
+     - 1.9 %
      - pad strap arrays
    * - TopMetal2
      - 1.8 %
      - 2.5 %
      - the east VDD pad's strap and the west VSS pad's strap
 
-The margin to the 70 % limit is 2.7 times on the Metal1 rails and 25 times or more everywhere else. Only the Metal1 rails beside busy cells come near their limit, so a denser mesh would not help them: a rail's current is set by the cells that it feeds between two stacks.
+The worst Metal1 elements have moved since the second full pass. On VDD the worst rail was in the row of the worst drop and is now beside ``u_surv0``, and on VSS it was just south of the keep-out and is now between the FFT delay lines. The margin to the 70 % limit is 1.8 times on the Metal1 rails and 18 times or more everywhere else. Only the Metal1 rails beside busy cells come near their limit, so a denser mesh would not help them: a rail's current is set by the cells that it feeds between two stacks.
 
 Requirement 7's risk
 ~~~~~~~~~~~~~~~~~~~~
@@ -708,20 +708,20 @@ The macros block Metal1 to Metal4, so the cells south of the north macro row, we
      - VSS
    * - Inner edge of the north macro row
      - TopMetal1
-     - 7.20 mA
-     - 6.29 mA
+     - 7.45 mA
+     - 6.45 mA
    * - Inner edge of the east macro row
      - TopMetal2
-     - 7.31 mA
-     - 7.07 mA
+     - 7.47 mA
+     - 7.21 mA
    * - South edge of the keep-out
      - TopMetal1
-     - 1.67 mA
-     - 1.51 mA
+     - 1.68 mA
+     - 1.50 mA
    * - West edge of the keep-out
      - TopMetal2
-     - 0.53 mA
-     - 0.94 mA
+     - 0.55 mA
+     - 0.98 mA
 
 The regions are the 200 um logic bands in front of each macro row and the band of 200 um around the keep-out's west and south edges.
 
@@ -729,27 +729,27 @@ The regions are the 200 um logic bands in front of each macro row and the band o
    :header-rows: 1
 
    * - Worst drop at the workload
-     - Load
+     - Load on VDD
      - VDD
      - VSS
    * - Around the keep-out
-     - 1.08 mA
-     - 1.14 mV
-     - 1.34 mV
+     - 1.36 mA
+     - 1.123 mV
+     - 1.334 mV
    * - Behind the north macro row
-     - 0.62 mA
-     - 0.90 mV
-     - 1.15 mV
+     - 0.49 mA
+     - 0.942 mV
+     - 1.209 mV
    * - Behind the east macro row
-     - 0.85 mA
-     - 1.11 mV
-     - 1.37 mV
+     - 1.41 mA
+     - 1.122 mV
+     - 1.755 mV
    * - Whole core
-     - 30.3 mA
-     - 1.52 mV
-     - 1.73 mV
+     - 30.9 mA
+     - 1.640 mV
+     - 1.945 mV
 
-The drop around the keep-out and behind the macro rows is 60 to 80 % of the whole core's worst. Some of the worst current fractions do lie there: the VSS rail just south of the keep-out (20.4 %, the worst VSS element of the core) and the Metal4 pins and Metal5 straps of the north row's channel memories (2.1 % at most). Each stays far below the 70 % limit, so the risk does not bind at this load. The drop maps of *Run 13: hand-off views* show the drop rising toward the southwest interior, not toward the keep-out.
+The drop around the keep-out and behind the macro rows is 57 to 69 % of the whole core's worst, except on VSS behind the east macro row. There it is 90 % (0.183 % at 1.25 times), at (2301.5, 1440.6) in front of the gap between the row's two channel memories, where the second full pass had 1.373 mV at (2300.6, 1205.5) (*Run 13: hand-off views*). Of the worst current fractions, only those of the north row's channel memories (their Metal4 pins and Metal5 straps, 2.1 % at most) lie at these edges, and the worst Metal1 rails of both nets lie elsewhere. Each stays far below the 70 % limit, so the risk does not bind at this load. The drop maps of *Run 15: release run* show the drop rising toward the FFT delay lines and the south side of ``u_surv0``, not toward the keep-out.
 
 Clock tree
 ----------
