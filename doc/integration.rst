@@ -1,7 +1,7 @@
 Integration
 ===========
 
-ofdmrx is delivered as a finished die, ``ofdmrx_chip``, in IHP SG13G2: 2844 × 2844 um with 62 pads in the kit's I/O cells, corner cells, I/O fillers, a seal ring and metal fill. The core runs from one 1.2 V supply and the pad ring from 3.3 V. The design is not signed off: the views below are of the second full pass (commit ``0c4a1fc``, *Run 9: second full pass*), and its open items are listed under Known limitations. Every figure here names the run that gives it. *Run 13: hand-off views* is the hand-off of that database and its sign-off run.
+ofdmrx is delivered as a finished die, ``ofdmrx_chip``, in IHP SG13G2: 2844 × 2844 um with 62 pads in the kit's I/O cells, corner cells, I/O fillers, a seal ring and metal fill. The core runs from one 1.2 V supply and the pad ring from 3.3 V. The design is not signed off: the views below are of the release run, a clean checkout of commit ``92dbd0f`` (release 1.0) taken to the stream, signed off and handed off (*Run 15: release run*), and its open items are listed under Known limitations. Every figure here names the run that gives it.
 
 Views
 -----
@@ -71,7 +71,7 @@ Supplies
      - 3.3 V
      - west (1, 2 and 20, 19), south (30, 31), east (37, 38), north (54, 53)
 
-Only the core supply pads feed the core grid, each through straps of its own to the core ring. Every core supply pad must be bonded. The sign-off's IR analysis feeds the grid at these ten pads alone, and at the workload the pads carry the following currents (*Run 13: hand-off views*).
+Only the core supply pads feed the core grid, each through straps of its own to the core ring. Every core supply pad must be bonded. The sign-off's IR analysis feeds the grid at these ten pads alone, and at the workload the pads carry the following currents (*Run 15: release run*).
 
 .. list-table::
    :header-rows: 1
@@ -83,19 +83,19 @@ Only the core supply pads feed the core grid, each through straps of its own to 
      - East
      - North
    * - ``VDD`` (mA)
-     - 8.94
-     - 2.42
-     - 2.76
-     - 8.27
-     - 7.88
+     - 8.967
+     - 2.475
+     - 2.811
+     - 8.449
+     - 8.187
    * - ``VSS`` (mA)
-     - 7.61
-     - 4.72
-     - 3.52
-     - 7.15
-     - 7.28
+     - 7.687
+     - 4.825
+     - 3.586
+     - 7.306
+     - 7.483
 
-The worst static drop at the workload is 1.52 mV on VDD and 1.73 mV on VSS, 0.127 % and 0.144 % of 1.2 V, against 2 % at 1.25 times the power. The derivation of the grid and its margins are in the specification (*Specification*, section Power grid).
+The worst static drop at the workload is 1.640 mV on VDD and 1.945 mV on VSS, 0.137 % and 0.162 % of 1.2 V, against 2 % at 1.25 times the power. The derivation of the grid and its margins are in the specification (*Specification*, section Power grid).
 
 Power-up and reset
 ------------------
@@ -135,12 +135,12 @@ All three clocks come from pads, and the die has no PLL or divider. They are asy
      - 25 MHz (40 ns)
      - the host, which times the host link on it
 
-The constraints allow each clock 225 ps of setup and 50 ps of hold uncertainty for jitter, and an edge of 1 ns at the pad. In test mode the clock on ``core_clk_i`` replaces the other two inside the die. The die's own clock insertion delay is counted in the pin timing below. At the slow corner the rising edge on ``core_clk_i`` reaches the clock pins 2.1 to 4.9 ns later (the timing model's shortest and longest clock tree paths).
+The constraints allow each clock 225 ps of setup and 50 ps of hold uncertainty for jitter, and an edge of 1 ns at the pad. In test mode the clock on ``core_clk_i`` replaces the other two inside the die. The die's own clock insertion delay is counted in the pin timing below. At the slow corner the rising edge on ``core_clk_i`` reaches the clock pins 2.6 to 4.5 ns later (the timing model's shortest and longest clock tree paths).
 
 Interface timing at the pins
 ----------------------------
 
-The budgets that the board must keep are the requirements' (*Interface*, sections Sample interface and Host link). The die's own need at its pins, from the timing models of *Run 13: hand-off views*, lies inside them at every corner. Outputs are given into 10 pF.
+The budgets that the board must keep are the requirements' (*Interface*, sections Sample interface and Host link). The die's own need at its pins, from the timing models of *Run 15: release run*, lies inside them at every corner. Outputs are given into 10 pF.
 
 .. list-table::
    :header-rows: 1
@@ -151,25 +151,25 @@ The budgets that the board must keep are the requirements' (*Interface*, section
      - Die, fast corner
    * - ``smp_data_i``, ``smp_sync_i`` against each edge of ``smp_clk_i`` (I and ``smp_sync_i`` rising, Q falling)
      - valid at most 40 ns after the edge, held at least 2 ns
-     - setup 0.81 ns, hold 1.48 ns
-     - setup 0.50 ns, hold 0.95 ns
+     - setup 0.63 ns, hold 1.51 ns
+     - setup 0.61 ns, hold 1.03 ns
    * - ``host_rx_valid_i``, ``host_rx_data_i``, ``host_rst_n_i`` against the rising edge of ``host_clk_i``
      - valid at most 18 ns after the edge, held at least 2 ns
-     - setup 4.00 ns, hold 0.52 ns
-     - setup 1.82 ns, hold 0.36 ns
+     - setup 5.26 ns, hold -0.07 ns
+     - setup 2.27 ns, hold 0.08 ns
    * - every output against the rising edge of ``host_clk_i``
      - valid at most 12 ns after the edge, held at least 0 ns
-     - 7.13 to 9.77 ns
-     - 2.85 to 4.10 ns
+     - 6.97 to 8.94 ns
+     - 2.74 to 3.70 ns
 
-The sample hold needs the most care: the die asks for 1.48 ns at the slow corner, against the 2 ns that the transceiver guarantees. ``core_rst_n_i`` is asynchronous at the pin. ``test_mode_i`` is static.
+The sample hold needs the most care: the die asks for 1.51 ns at the slow corner, against the 2 ns that the transceiver guarantees. ``core_rst_n_i`` is asynchronous at the pin. ``test_mode_i`` is static.
 
 Memory BIST
 -----------
 
-The BIST runs after every release of ``core_rst_n_i`` and on a BIST start packet (``0xA3``, ``0xA3``). It tests the twelve macros in four groups of three with March C- and takes about 235 us at 133 MHz (the power-on BIST window of the workload run, *Run 9: second full pass*). While it runs, samples are discarded, and a BIST started by a packet closes every frame in flight with a frame aborted packet.
+The BIST runs after every release of ``core_rst_n_i`` and on a BIST start packet (``0xA3``, ``0xA3``). It tests the twelve macros in four groups of three with March C- and takes about 235 us at 133 MHz (the power-on BIST window of the workload run, from 1.2 to 236.4 us, *Run 15: release run*). While it runs, samples are discarded, and a BIST started by a packet closes every frame in flight with a frame aborted packet.
 
-At its end the chip drives ``mbist_done_o`` high and ``mbist_pass_o`` high if every macro passed, sets ``BIST_STATUS``, and sends a BIST report with a pass flag and a 32-bit signature per macro. The report is sent again after every release of ``host_rst_n_i``. A tester that sees only the pins waits for ``mbist_done_o`` and then reads ``mbist_pass_o``. The packet, the register and the fault-free signatures are given in the interface document (*Interface*, section Memory BIST). The BIST passed on the final netlist of the second full pass, done at 235.8 us in its simulation (*Run 9: second full pass*).
+At its end the chip drives ``mbist_done_o`` high and ``mbist_pass_o`` high if every macro passed, sets ``BIST_STATUS``, and sends a BIST report with a pass flag and a 32-bit signature per macro. The report is sent again after every release of ``host_rst_n_i``. A tester that sees only the pins waits for ``mbist_done_o`` and then reads ``mbist_pass_o``. The packet, the register and the fault-free signatures are given in the interface document (*Interface*, section Memory BIST). The BIST passed on the final netlist of the release run, done at 235.8 us in its simulation, with a report of 51 bytes that matches the model (*Run 15: release run*).
 
 Scan test
 ---------
@@ -186,27 +186,27 @@ Every register is a scan flip-flop on one of eight chains, and every clock gate 
    * - 0 to 4
      - ``host_rx_data_i[0]`` to ``[4]`` (22, 23, 24, 27, 28)
      - ``host_tx_data_o[0]`` to ``[4]`` (39 to 42, 45)
-     - 1501 each
+     - 1534 each
    * - 5 to 7
      - ``host_rx_data_i[5]`` to ``[7]`` (29, 32, 33)
      - ``host_tx_data_o[5]`` to ``[7]`` (46 to 48)
-     - 1500 each
+     - 1533 each
 
-That is 12,005 flip-flops (the chain report of the second full pass). Chain 0 begins with the registers of the sample capture. The procedure is:
+That is 12,269 flip-flops (the chain report of the release run). Chain 0 begins with the registers of the sample capture. The procedure is:
 
 #. Hold ``test_mode_i`` high for the whole test, and ``core_rst_n_i`` and ``host_rst_n_i`` high. A low reset pin clears its domain at once in test mode.
-#. Shift with ``scan_en_i`` high at 25 MHz on ``core_clk_i``, 1501 cycles for a full load. Drive the scan inputs at most 18 ns after a rising edge and hold them 2 ns after it. The scan outputs are valid 12 ns after a rising edge into 10 pF.
+#. Shift with ``scan_en_i`` high at 25 MHz on ``core_clk_i``, 1534 cycles for a full load. Drive the scan inputs at most 18 ns after a rising edge and hold them 2 ns after it. The scan outputs are valid 12 ns after a rising edge into 10 pF.
 #. Capture with ``scan_en_i`` low for one cycle of the same clock. The shift constraints time the capture cycle at 25 MHz as well.
 #. Hold the sample pins steady through shift and capture. They are not timed in test mode.
 
-The scan flush through all eight chains passed on the final netlist of the second full pass (1,565 shift cycles, *Run 9: second full pass*). Shift-mode setup met at every corner in that sign-off, while hold in shift mode misses by up to 0.61 ns on functional paths into a clock gate's enable (see Known limitations). No capture was simulated and no test patterns exist, so the fault coverage is not known.
+The scan flush through all eight chains passed on the final netlist of the release run (1,598 shift cycles, *Run 15: release run*). In its sign-off, shift-mode setup met at every register, but ``mbist_pass_o`` misses its output setup by 0.018 ns at the slow corner, and hold in shift mode misses at every corner, by up to 0.62 ns on paths from the scan inputs and between the sample-capture registers at the start of chain 0 (see Known limitations). No capture was simulated and no test patterns exist, so the fault coverage is not known.
 
 Keep-out
 --------
 
-The keep-out is reserved for the process monitor and trim fuses that the product line puts on every die. It is the square from (1942.20, 1943.88) to (2462.88, 2464.56) um from the die origin, 520.68 um on a side, at the northeast corner of the core (the floorplan of the final database, *Run 13: hand-off views*).
+The keep-out is reserved for the process monitor and trim fuses that the product line puts on every die. It is the square from (1942.20, 1943.88) to (2462.88, 2464.56) um from the die origin, 520.68 um on a side, at the northeast corner of the core (the floorplan of the final database, *Run 15: release run*).
 
-Only TopMetal1 and TopMetal2 cross it. They carry the core grid's mesh, straps 8 um wide with VDD and VSS alternating every 30 um, vertical on TopMetal1 and horizontal on TopMetal2. Below TopMetal1 it holds no cell, macro, wire, via or fill, and no TopVia1. The keep-out check of the final stream passed in *Run 9: second full pass*, and the abstract's check finds it obstructed on Metal1 to Metal5. Because the keep-out takes no fill, the 800 um density window over it misses the Metal2 and Metal3 minimum coverage, so DRC must be run again once the monitor and fuses are drawn in.
+Only TopMetal1 and TopMetal2 cross it. They carry the core grid's mesh, straps 8 um wide with VDD and VSS alternating every 30 um, vertical on TopMetal1 and horizontal on TopMetal2. Below TopMetal1 it holds no cell, macro, wire, via or fill, and no TopVia1. The keep-out check of the final stream passed in *Run 15: release run*, and the abstract's check finds it obstructed on Metal1 to Metal5. Because the keep-out takes no fill, the 800 um density window over it misses the minimum Activ coverage of 25 % (AFil.g2), so DRC must be run again once the monitor and fuses are drawn in. The Metal2 and Metal3 coverage rules, which the second full pass missed in the same window (*Run 9: second full pass*), pass in the release run.
 
 Power
 -----
@@ -218,31 +218,32 @@ Power
      - Sustained workload
      - Power-on BIST
    * - Total
-     - 36.51
-     - 39.93
+     - 37.28
+     - 34.21
    * - Clock network
-     - 22.42
-     - 19.10
+     - 22.63
+     - 19.35
    * - Macros
-     - 0.70
-     - 14.60
+     - 0.71
+     - 9.07
    * - Leakage
      - 0.03
      - 0.03
 
-The workload is four channels at option 1 MCS6 with three passes per symbol, after the power-on BIST. The BIST figure is of the same run, over the BIST alone. Both are sign-off power analyses of the final netlist with extracted parasitics (*Run 9: second full pass*). The pad ring's 3.3 V supply was not analysed. The BIST draws 9 % more than the workload, which the design review required it not to (see Known limitations). The grid was analysed only at the workload. The BIST's extra power lies within the grid's 25 % margin in total, but it sits in the macros, and its drop was not analysed.
+The workload is four channels at option 1 MCS6 with three passes per symbol, after the power-on BIST. The BIST figure is of the same run, over the BIST alone (1.2 to 236.4 us). Both are sign-off power analyses of the final netlist with extracted parasitics (*Run 15: release run*). The pad ring's 3.3 V supply was not analysed. The BIST draws 8 % less than the workload, so design review row DR-12 is met. The grid was analysed only at the workload. The BIST's total lies below it, but 9.07 mW of the BIST sits in the macros against 0.71 mW in the workload, and its drop was not analysed.
 
 Known limitations
 -----------------
 
-The functional limitations of this version are listed in the specification (*Specification*, sections Known loss and Known limitations). The die itself is not signed off, and these misses of the second full pass stand (*Run 9: second full pass*):
+The functional limitations of this version are listed in the specification (*Specification*, sections Known loss and Known limitations). The die itself is not signed off. The sign-off of the release run fails, and these misses stand (*Run 15: release run*):
 
-- Setup misses by 5.95 ns at the slow corner (1,780 endpoints) and by 0.49 ns at the typical corner, in the decoder's traceback and the BIST's compare paths, so the core does not reach 133 MHz at the slow corner.
-- Hold misses by up to 0.61 ns and removal by up to 0.41 ns, on the decoder's metric state into a clock gate's enable and on the core reset's synchronizer into the traceback's resets.
-- 327 pins break the slew limit and 90 the capacitance limit at the slow corner, and 212 clock pins at the decoder's metric banks exceed 150 ps of clock slew.
-- Two nets break an antenna rule (ratio 218 and 203, at most 200).
-- DRC misses Metal2 and Metal3 fill coverage in the one density window over the keep-out.
-- The BIST draws more power than the workload.
+- Setup misses by 1.30 ns at the slow corner in the functional and BIST modes (950 endpoints, 372 ns in all), so the core does not reach 133 MHz at the slow corner. The worst paths run from the FFT's twiddle registers into its multiplier, and most of the failing endpoints are in the decoder's add-compare-select array and metric banks. Setup meets at the typical and fast corners, with 1.85 and 3.68 ns of slack.
+- Hold misses by up to 0.105 ns at the fast corner in the functional and BIST modes (118 endpoints, spread over the FFT, the decoder and the sample write-back). Removal and recovery meet at every corner.
+- In shift mode, hold misses by 0.62 ns at the slow corner (27 endpoints), 0.29 ns at the typical corner (13) and 0.28 ns at the fast corner (131). At the slow corner the paths run from the scan inputs (``host_rx_data_i``) into the first flip-flop of their chains and into the host receiver's registers, and a few run between neighbouring sample-capture registers at the start of chain 0 and between registers of the host link's crossings. The worst paths at the typical and fast corners are between the sample-capture registers, and the fast corner's misses also include the functional ones above. In the same mode ``mbist_pass_o`` misses its output setup by 0.018 ns at the slow corner.
+- 44 clock pins exceed 150 ps of clock slew at the typical corner, 20 of them in the FFT's delay ``u_delay1``. The worst, 289.7 ps, is at a register of the sample write-back ``u_wb``.
+- At the slow corner 20 pins break the slew limit (worst 2.946 ns against 2.507 ns) and 3 pins the capacitance limit (worst 333.6 fF against 300 fF). The ``A_BIST_WEN`` pin of ``u_surv0`` breaks the slew limit at the typical and fast corners.
+- Three nets break an antenna rule (ratios 256, 367 and 206, at most 200).
+- DRC misses the Activ coverage (AFil.g2) in the one density window over the keep-out.
 - The fast timing model times the macros with their -55 C view, because they ship none at -40 C.
 
 What was not checked
