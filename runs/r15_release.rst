@@ -61,7 +61,7 @@ The checkout had no lock folder beside it, so ``lock`` was not applicable there;
      - -0.018 (``mbist_pass_o``)
    * - Clock-pin slew at typical
      - 972 ps, 212 pins
-     - 290 ps, 44 pins (``u_wb``)
+     - 290 ps, 44 pins (23 in the FFT)
    * - ``core_clk`` port skew in shift at slow
      - 1.61 ns
      - 0.97 ns (limit 1.2)
@@ -86,7 +86,9 @@ Bench 15 of 15 items (the runs took 42 s, two over the guideline), coverage 98.6
 The worst setup path
 --------------------
 
-Every one of the worst paths runs from ``u_fft/u_twiddle1`` into the partial-product registers of ``u_fft/u_multiply1``. With ideal clocks at placement the path is about 30 cell levels and 7.3 ns of logic at slow, almost no wire. After global routing its launch clock arrives 1.0 ns after its capture clock (4.30 against 3.30 ns), where the tree had them 0.39 ns apart with placement parasitics. The two registers hang on different clones of the FFT's clock gate, and the launch branch's trunk takes two nets that global routing sends round the flat survivor bank ``u_surv0``. The route guide of one of them::
+Of the 950 failing endpoints at slow, 534 are in the decoder: ``u_acs`` reads -0.964 ns and holds 189 ns of the TNS, ``u_metric_bank`` -0.744 ns and the survivor writers -0.719 ns. The FFT has 215, among them the worst. The decoder's paths were not traced further in this run.
+
+The worst paths run from ``u_fft/u_twiddle1`` into the partial-product registers of ``u_fft/u_multiply1``. With ideal clocks at placement the path is about 30 cell levels and 7.3 ns of logic at slow, almost no wire. After global routing its launch clock arrives 1.0 ns after its capture clock (4.30 against 3.30 ns), where the tree had them 0.39 ns apart with placement parasitics. The two registers hang on different clones of the FFT's clock gate, and the launch branch's trunk takes two nets that global routing sends round the flat survivor bank ``u_surv0``. The route guide of one of them::
 
     clknet_1_0_0_core_clk
     1447200 1468800 1850400 1476000 Metal5
@@ -94,12 +96,12 @@ Every one of the worst paths runs from ``u_fft/u_twiddle1`` into the partial-pro
     2325600 1281600 2332800 1468800 Metal4
     1540800 1281600 2332800 1288800 Metal5
 
-Its pins are 293 um apart, and the route runs 790 um east to pass the bank's end on Metal4: the macros obstruct Metal1 to Metal4, so no vertical layer crosses a bank lying flat. That net read 0.07 pF at the tree and 0.40 pF after global routing, and ``clknet_4_0_0_core_clk`` 0.07 and 0.34 pF. So about 1.0 ns of the slow-corner miss is clock skew from detours, and the rest is logic depth. Turning the survivor banks upright (run 16) addresses the first part. The second needs a register cut in the twiddle multiplication.
+Its pins are 293 um apart, and the route runs 790 um east to pass the bank's end on Metal4: the macros obstruct Metal1 to Metal4, so no vertical layer crosses a bank lying flat. That net read 0.07 pF at the tree and 0.40 pF after global routing, and ``clknet_4_0_0_core_clk`` 0.07 and 0.34 pF. So about 1.0 ns of the worst path's miss is clock skew from detours, and the rest is logic depth. Turning the survivor banks upright (run 16) addresses the first part. The second needs a register cut in the twiddle multiplication.
 
 What was not repaired
 ---------------------
 
-No repair on routed parasitics ran, because the ECO stage is not yet in the chain. The remaining hold misses (scan shift into SCD pins from the ``host_rx_data_i[0]`` scan-in and between neighbours in ``u_smp_rx``, and functional hold at fast into ``u_dp/dp_data``), the 20 slew and 3 capacitance pins, the BIST write enable of ``u_surv0`` and the 44 clock pins of ``u_wb`` are the kind of miss such a repair addresses. The three antenna nets remained after the repair at global routing and the router's own round. The Activ fill is as sparse over the keep-out's window as the metal fill was before ``fb660aa``.
+No repair on routed parasitics ran, because the ECO stage is not yet in the chain. The remaining hold misses (in scan shift mostly from the ``host_rx_data_i`` scan-in pads into the first flip-flop of each chain and into the host receiver, a few between neighbours in ``u_smp_rx``, and functional hold at fast into ``u_dp/dp_data``), the 20 slew and 3 capacitance pins, the BIST write enable of ``u_surv0`` and the 44 clock pins over 150 ps (23 of them in the FFT) are the kind of miss such a repair addresses. The three antenna nets remained after the repair at global routing and the router's own round. The Activ fill is as sparse over the keep-out's window as the metal fill was before ``fb660aa``.
 
 Project checks and hand-off
 ---------------------------

@@ -28,7 +28,7 @@ Every figure below comes from the release run (`make signoff` on `92dbd0f`) unle
 | Hold after routing | met | func and mbist +0.068 slow, +0.016 typical, -0.105 ns fast; shift -0.616 slow, -0.291 typical, -0.282 ns fast (open) | release run, `92dbd0f` |
 | Recovery and removal | met | met at every corner and mode; removal at least +0.289 ns | release run, `92dbd0f` |
 | Slew and capacitance | Liberty's and the SDC's limits | 20 slew and 3 capacitance pins over at slow, one macro pin over at typical and fast (open) | release run, `92dbd0f` |
-| Clock-pin slew | at most 150 ps | 289.7 ps at typical, 44 pins of the write-back unit (open) | release run, `92dbd0f` |
+| Clock-pin slew | at most 150 ps | 289.7 ps at typical, 44 pins, 23 of them in the FFT (open) | release run, `92dbd0f` |
 | `core_clk` port skew in shift | the sign-off limit of 1.2 ns | 0.97 ns | release run, `92dbd0f` |
 | Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | 0.137 % VDD, 0.162 % VSS | release run, `92dbd0f` |
 | Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 39.6 % of DCCURRENTDENSITY (56.6 % of the allowance), on a VSS Metal1 rail | release run, `92dbd0f` |
@@ -44,8 +44,8 @@ Closed since the second full pass: the BIST draws less than the workload (design
 
 Open, each in signoff/pending:
 
-- Setup at slow, -1.301 ns on the FFT's twiddle multiplication. The path has about 30 cell levels, and after routing its launch clock arrives 1.0 ns after its capture clock, because clock trunk nets run round the flat survivor bank `u_surv0` (run 15). Turning the survivor banks upright is the floorplan fix (run 16), and a register cut in the multiplication the RTL one.
-- Hold in scan shift (-0.616 ns) and at fast in func (-0.105 ns), one shift output (-0.018 ns), 20 slew and 3 capacitance pins, and 44 clock pins over 150 ps. No repair on routed parasitics ran, since the ECO stage (`make -C flow eco`) is not yet in the chain of `make signoff`.
+- Setup at slow, -1.301 ns (950 endpoints, TNS -372 ns). The worst paths are the FFT's twiddle multiplication: about 30 cell levels, and after routing a launch clock 1.0 ns later than the capture clock, because clock trunk nets run round the flat survivor bank `u_surv0` (run 15). More than half of the failing endpoints are in the decoder's add-compare-select array and metric banks (-0.96 ns at worst), whose cause is not yet traced.
+- Hold in scan shift (-0.616 ns) and at fast in func (-0.105 ns), one shift output (-0.018 ns), 20 slew and 3 capacitance pins, and 44 clock pins over 150 ps, spread over the die. No repair on routed parasitics ran, since the ECO stage (`make -C flow eco`) is not yet in the chain of `make signoff`.
 - Three antenna nets, and the Activ density window over the keep-out, which needs the denser fill that the metal layers got.
 - The bench takes 42 s against the 40 s guideline.
 
