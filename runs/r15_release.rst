@@ -111,7 +111,11 @@ Every own check passed on the final netlist, database and stream: scan flush thr
 Release run
 -----------
 
-The ``--release`` run on the same build: see the section below, added when it ended.
+``signoff run signoff/ofdmrx_chip.toml --release -j 4 --out build/signoff/release`` ran on the same build after the recorded run, in 58 minutes::
+
+    SIGNOFF FAIL ofdmrx_chip (not signed off): 23 passed; failed: antenna, drc, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal the recorded run's, and ``record`` compared 18 of its figures with runs/signoff.csv and passed them. The one failure there is the stale pending row of the record check. Under the release bars an open item fails, so the antenna miss counts as a failure here, and the other groups fail as in the recorded run. The release is tagged ``v1.0`` on ``92dbd0f`` with the chip not signed off.
 
 Not checked
 -----------
