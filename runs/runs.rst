@@ -216,3 +216,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - 1 density window (AFil.g2), 3 antenna nets
      - 1.804
      - r15_release.rst
+   * - release bars (``signoff run --release``) on the release build
+     - ``92dbd0f``
+     - whole sign-off run with the release bars, SIGNOFF FAIL
+     - -1.301
+     - -372
+     - -0.616 (shift), -0.105 (func, fast)
+     - 0
+     - 1 density window (AFil.g2), 3 antenna nets
+     - 1.804
+     - r15_release.rst
