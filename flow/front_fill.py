@@ -18,6 +18,15 @@ TILE = (5.0, 5.0)
 ACTIV_SQUARE = (0.7, 0.7, 4.3, 4.3)
 GATPOLY_SQUARE = (0.5, 0.5, 4.5, 4.5)
 
+# Within 800 um of the keep-out, where the empty keep-out pulls the windows of
+# AFil.g2 under 25 %, the GatPoly square grows to 4.2 um, which leaves exactly
+# the 0.8 um of GFil.c to the next tile, and the Activ square to 3.8 um under
+# the same 0.2 um enclosure. Activ then covers 58 % of the tile, still below the
+# 65 % window limit of AFil.g3.
+WINDOW = 800.0
+DENSE_ACTIV_SQUARE = (0.6, 0.6, 4.4, 4.4)
+DENSE_GATPOLY_SQUARE = (0.4, 0.4, 4.6, 4.6)
+
 layout = db.Layout()
 layout.read(input)
 top = layout.top_cell()
@@ -62,15 +71,40 @@ for instance in top.each_inst():
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", definition, re.M)[1])
 die_area = box(*(int(value) / units for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", definition, re.M).groups()))
 blockages = definition.partition("\nBLOCKAGES ")[2].partition("\nEND BLOCKAGES")[0]
+keepout = db.Region()
 for corners in re.findall(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages, re.S):
-    outlines.insert(box(*(int(value) / units for value in corners)))
+    keepout.insert(box(*(int(value) / units for value in corners)))
+if keepout.is_empty():
+    fail("no keep-out blockage in " + def_file)
+outlines += keepout
 outlines.merge()
 free = (inside & db.Region(die_area)) - outlines.sized(round(MARGIN / dbu))
 
 tile = layout.create_cell("front_fill")
 tile.shapes(layout.layer(*ACTIV_FILL)).insert(box(*ACTIV_SQUARE))
 tile.shapes(layout.layer(*GATPOLY_FILL)).insert(box(*GATPOLY_SQUARE))
-top.fill_region(free, tile.cell_index(), box(0, 0, *TILE), None, None, db.Vector(), None)
+dense_tile = layout.create_cell("front_fill_dense")
+dense_tile.shapes(layout.layer(*ACTIV_FILL)).insert(box(*DENSE_ACTIV_SQUARE))
+dense_tile.shapes(layout.layer(*GATPOLY_FILL)).insert(box(*DENSE_GATPOLY_SQUARE))
+
+# keep-out zone, out to every window that reaches the keep-out
+zone = [keepout_box.bbox().enlarged(round(WINDOW / dbu), round(WINDOW / dbu)) & die_area
+        for keepout_box in keepout.each()]
+
+# Every tile takes the place that the plain fill gives it, and only the tiles
+# that lie wholly in the zone change to the dense squares, so the fill outside
+# the zone stays as it was.
+staging = layout.create_cell("front_fill_staging")
+staging.fill_region(free, tile.cell_index(), box(0, 0, *TILE), None, None, db.Vector(), None)
+for instance in staging.each_inst():
+    if not any(instance.bbox().overlaps(area) for area in zone):
+        top.insert(instance.cell_inst)
+        continue
+    for placement in instance.cell_inst.each_trans():
+        outline = box(0, 0, *TILE).transformed(placement)
+        dense = any(area.contains(outline.p1) and area.contains(outline.p2) for area in zone)
+        top.insert(db.CellInstArray((dense_tile if dense else tile).cell_index(), placement))
+layout.delete_cell(staging.cell_index())
 
 # The streamer draws each cell's outline on prBoundary, which the density rules
 # would take for the chip's area, so the die outline is added there.
