@@ -226,3 +226,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - 1 density window (AFil.g2), 3 antenna nets
      - 1.804
      - r15_release.rst
+   * - denser Activ fill near the keep-out, on the release stream
+     - ``92dbd0f`` stream, fill of ``a3f9df7``
+     - fill and sign-off DRC only
+     - \-
+     - \-
+     - \-
+     - \-
+     - none
+     - \-
+     - r16_after_release.rst

@@ -34,7 +34,7 @@ Every figure below comes from the release run (`make signoff` on `92dbd0f`) unle
 | Strap and via current at 1.25 times the power | under 70 % of DCCURRENTDENSITY | worst 39.6 % of DCCURRENTDENSITY (56.6 % of the allowance), on a VSS Metal1 rail | release run, `92dbd0f` |
 | Workload power | recorded | 37.28 mW, sustained decoding after the power-on BIST | release run, `92dbd0f` |
 | BIST power | below the workload's | 34.21 mW | release run, `92dbd0f` |
-| DRC and LVS of the final GDS | clean | LVS clean; DRC fails one Activ density window (AFil.g2) over the keep-out; 3 antenna nets (open) | release run, `92dbd0f` |
+| DRC and LVS of the final GDS | clean | LVS clean; DRC fails one Activ density window (AFil.g2) over the keep-out, which the fill after the release clears (run 16); 3 antenna nets (open) | release run, `92dbd0f`; run 16 |
 | BIST and scan shift on the final netlist | pass | BIST passes (done at 236.4 us); 8 chains, 12,269 flip-flops flush | release run, `92dbd0f` |
 | Four-state reset, keep-out, floorplan rules, routed layers on the final design | pass | pass | release run, `92dbd0f` |
 
@@ -46,7 +46,7 @@ Open, each in signoff/pending:
 
 - Setup at slow, -1.301 ns (950 endpoints, TNS -372 ns). The worst paths are the FFT's twiddle multiplication: about 30 cell levels, and after routing a launch clock 1.0 ns later than the capture clock, because clock trunk nets run round the flat survivor bank `u_surv0` (run 15). More than half of the failing endpoints are in the decoder's add-compare-select array and metric banks (-0.96 ns at worst), whose cause is not yet traced.
 - Hold in scan shift (-0.616 ns) and at fast in func (-0.105 ns), one shift output (-0.018 ns), 20 slew and 3 capacitance pins, and 44 clock pins over 150 ps, spread over the die. No repair on routed parasitics ran, since the ECO stage (`make -C flow eco`) is not yet in the chain of `make signoff`.
-- Three antenna nets, and the Activ density window over the keep-out, which needs the denser fill that the metal layers got.
+- Three antenna nets. The Activ density window over the keep-out (AFil.g2, 0.054 % short in the release run) is cleared by the denser front-end fill committed after the release: sign-off's DRC of the release stream filled again found no marker (run 16). That fill has not yet been through a whole `make signoff`.
 - The bench takes 42 s against the 40 s guideline.
 
 The chip is one flat level, so sign-off's timing is already flat, and no separate flat-timing script is needed.
