@@ -79,8 +79,10 @@ route: grt
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair on the routed database, with extracted parasitics, into 5_4_eco.odb.
-# It is not yet part of the chain: its incremental global route had not ended
-# after 45 minutes in the second full pass.
+# It is not yet part of the chain. Its repair and incremental global route end
+# in minutes, but the detailed router misreads the routed wires that it reads
+# back (DRT-1010), so the stage routes the whole design again from its guides,
+# and no run of it has yet finished.
 eco: route
 	$(call run_stage,eco,5_4_eco.odb,$(ECO_INPUTS),route,openroad -version, \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
