@@ -40,3 +40,32 @@ The fill chain ran again on a copy of the release run's merged stream with its D
      - 21.92 %
 
 Of the 49 windows at a 400 um step, 13 kept their fill and 36 gained; none lost. Metal1 to TopMetal2 are unchanged. The keep-out check passed on the new stream and refused both damaged layouts. Only the ``drc`` group ran; antenna, LVS and the rest are unaffected by fill below Metal1 and were not run again.
+
+ECO stage on the routed database
+--------------------------------
+
+``flow/eco.tcl`` was reworked and run on copies of the second pass's and the release run's routed databases at 4 threads. In the second pass its incremental global route had not ended after 45 minutes. Two causes showed in that log: legalization moved almost every cell (31,492 um in all), so 10,761 nets lost their wires, and the database still carried the routing stage's layer adjustments, which the incremental router applies on top of the existing wires. Unchanged cells are now locked around legalization, which leaves 4,127 touched nets on the old database, and the adjustments are set to zero for the session. The repair and the incremental global route then take about 4 minutes.
+
+The repair starts from the extracted parasitics over a placement estimate, so that rebuffering has estimates for the nets that it changes (no ``RSZ-0075``). It repairs design rules, then setup (at most 1,000 iterations), then hold at a 0.1 ns margin with a round of delay cells for what remains, so that the setup repair cannot undo hold. Fill cells are removed, and decap kept.
+
+The detailed router could not finish incrementally. On the routed wires that it read back it stopped with ``DRT-1010`` (non-orthogonal wire) on 63 nets that the repair had not touched, all among the nets with extended wire points at macro pins. With those wires cleared it reported about 960,000 markers in its first pass and stopped with ``DRT-0206``. So the stage now routes the whole design again from its guides, whose first three passes (19, 18 and 17 minutes) tracked the release run's own route (47,110, 20,706 and 19,330 markers against 45,314, 19,503 and 18,351). That run was stopped in its fourth pass at the end of the working time, so the stage has not yet written a database.
+
+These are the flow's own figures from its single-corner extraction, and the figures after the repair are the resizer's estimates before routing, which are optimistic for the nets that it changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release database, extracted
+     - After the repair, estimated
+   * - Setup at slow (TNS)
+     - -0.99 ns (-147.6 ns)
+     - -0.89 ns (-66.7 ns)
+   * - Hold at slow / fast
+     - +0.06 / -0.14 ns
+     - +0.10 ns
+   * - Cells
+     - \-
+     - 718 hold buffers, 363 other buffers, 288 resized
+
+The flow's extraction reads setup 0.3 ns better than sign-off's slow corner (-1.301 ns), which scales its capacitance by 1.12. The ECO stays out of the chain of ``make signoff`` until one run has finished and been measured by sign-off. Shift mode was not repaired on its own constraints.

@@ -236,3 +236,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - none
      - \-
      - r16_after_release.rst
+   * - ECO stage on the release database
+     - ``92dbd0f`` database, ``eco.tcl`` of this record
+     - repair and incremental global route; full detailed route stopped in its fourth pass
+     - -0.89 (flow's estimate after repair)
+     - -66.7
+     - +0.10 (estimate)
+     - \-
+     - \-
+     - \-
+     - r16_after_release.rst
