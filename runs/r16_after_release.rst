@@ -69,3 +69,28 @@ These are the flow's own figures from its single-corner extraction, and the figu
      - 718 hold buffers, 363 other buffers, 288 resized
 
 The flow's extraction reads setup 0.3 ns better than sign-off's slow corner (-1.301 ns), which scales its capacitance by 1.12. The ECO stays out of the chain of ``make signoff`` until one run has finished and been measured by sign-off. Shift mode was not repaired on its own constraints.
+
+Survivor banks upright
+----------------------
+
+The release run's worst path lost 1.0 ns to clock trunk nets routed round the flat survivor bank ``u_surv0`` (run 15). Lying flat, each bank blocks the vertical layers (Metal2 and Metal4) across 785 um. A build of branch ``upright`` turned both banks upright (``u_surv0`` pins east, ``u_surv1`` pins west) with the same 600 um decoder band between them, and ran from synthesis to global routing at 3 threads.
+
+Its first placement stopped in detailed placement with ``DPL-0033`` (2,363 site-alignment failures and 2,060 overlaps in the rows at the banks' foot, with cells placed outside the die). The flow's ``improve_placement`` takes a fixed macro's size from its master without turning it, so an upright bank blocked those rows as if it lay flat. With that step off (``ENABLE_DPO = 0``) placement was legal, but every later figure was worse than the release run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run (flat banks)
+     - Upright banks
+   * - Setup after placement repair
+     - -0.69 ns, TNS -48.5 ns
+     - -1.57 ns, TNS -55.9 ns (``u_eq/q2_high``)
+   * - Setup after the tree's repair
+     - -0.49 ns, TNS -5.3 ns
+     - -1.24 ns, TNS -90.4 ns (``u_eq/q2_low``)
+   * - Global routing
+     - no overflow, 22.7 %
+     - 120 overflows (GRT-0116), 26.7 %, 9.83 m of wire
+
+The worst paths moved to the equalizer, and global routing overflowed, 91 of the overflows on Metal5. The upright banks take 785 um of the interior's height in two columns and leave less room east and west of the decoder band. The change was not taken into the flow. Turning the banks is not enough on its own: the bands round them and the placement of the equalizer would have to be planned with it.

@@ -246,3 +246,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - \-
      - r16_after_release.rst
+   * - survivor banks upright, to global routing
+     - ``upright`` branch on ``92dbd0f`` sources
+     - global routing, 120 overflows (GRT-0116); not taken
+     - -1.24 (tree)
+     - -90.4 (tree)
+     - +0.03 (tree)
+     - 120 (global route)
+     - \-
+     - \-
+     - r16_after_release.rst
