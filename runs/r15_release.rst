@@ -96,7 +96,7 @@ The worst paths run from ``u_fft/u_twiddle1`` into the partial-product registers
     2325600 1281600 2332800 1468800 Metal4
     1540800 1281600 2332800 1288800 Metal5
 
-Its pins are 293 um apart, and the route runs 790 um east to pass the bank's end on Metal4: the macros obstruct Metal1 to Metal4, so no vertical layer crosses a bank lying flat. That net read 0.07 pF at the tree and 0.40 pF after global routing, and ``clknet_4_0_0_core_clk`` 0.07 and 0.34 pF. So about 1.0 ns of the worst path's miss is clock skew from detours, and the rest is logic depth. Turning the survivor banks upright (run 16) addresses the first part. The second needs a register cut in the twiddle multiplication.
+Its pins are 293 um apart, and the route runs 790 um east to pass the bank's end on Metal4: the macros obstruct Metal1 to Metal4, so no vertical layer crosses a bank lying flat. That net read 0.07 pF at the tree and 0.40 pF after global routing, and ``clknet_4_0_0_core_clk`` 0.07 and 0.34 pF. So about 1.0 ns of the worst path's miss is clock skew from detours, and the rest is logic depth. Turning the survivor banks upright was tried for the first part and made placement and global routing worse (run 16). The second needs a register cut in the twiddle multiplication.
 
 What was not repaired
 ---------------------

@@ -44,7 +44,7 @@ Closed since the second full pass: the BIST draws less than the workload (design
 
 Open, each in signoff/pending:
 
-- Setup at slow, -1.301 ns (950 endpoints, TNS -372 ns). The worst paths are the FFT's twiddle multiplication: about 30 cell levels, and after routing a launch clock 1.0 ns later than the capture clock, because clock trunk nets run round the flat survivor bank `u_surv0` (run 15). More than half of the failing endpoints are in the decoder's add-compare-select array and metric banks (-0.96 ns at worst), whose cause is not yet traced.
+- Setup at slow, -1.301 ns (950 endpoints, TNS -372 ns). The worst paths are the FFT's twiddle multiplication: about 30 cell levels, and after routing a launch clock 1.0 ns later than the capture clock, because clock trunk nets run round the flat survivor bank `u_surv0` (run 15). More than half of the failing endpoints are in the decoder's add-compare-select array and metric banks (-0.96 ns at worst), whose cause is not yet traced. Turning the survivor banks upright made placement and global routing worse (run 16), so the fix is still to be planned, together with a register cut in the multiplication.
 - Hold in scan shift (-0.616 ns) and at fast in func (-0.105 ns), one shift output (-0.018 ns), 20 slew and 3 capacitance pins, and 44 clock pins over 150 ps, spread over the die. No repair on routed parasitics ran, since the ECO stage (`make -C flow eco`) is not yet in the chain of `make signoff`. Reworked after the release, it repairs and routes globally in minutes, but its detailed route has to redo the whole design and has not yet finished a run (run 16).
 - Three antenna nets. The Activ density window over the keep-out (AFil.g2, 0.054 % short in the release run) is cleared by the denser front-end fill committed after the release: sign-off's DRC of the release stream filled again found no marker (run 16). That fill has not yet been through a whole `make signoff`.
 - The bench takes 42 s against the 40 s guideline.
