@@ -8,7 +8,7 @@ The picture is the final database of the release run (run record runs/r15_releas
 
 ## Release 1.0
 
-Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss stands in signoff/pending with its figure, cause and the attempts made. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The commits after `92dbd0f` add only the run's records, the regenerated open items and the documents' figures.
+Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss stands in signoff/pending with its figure, cause and the attempts made. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The commits after `92dbd0f` add the run's records, the regenerated open items and the documents' figures, and two changes measured only in side runs on the release build (run 16): the denser front-end fill near the keep-out and the reworked ECO script, which is not in the chain.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs two sides in parallel. The simulation side runs the model's tests, regenerates the bench vectors into build/ and compares them with tests/cases/, runs every unit bench, runs `signoff run signoff/ofdmrx_chip.toml --only lock,design,bench,mutants`, the workload at ACS_UNITS 16 and 64, the four-state reset check on the RTL and the current-density script's own tests. The flow side runs synthesis, floorplan and placement, the floorplan and scan check with its refusal of a damaged copy, and `signoff run --early` on the placed database. It took 22 minutes on a clean checkout of commit `7469fda` at 15 cores, and runs the hand-off generators' refusal tests too.
+It runs two sides in parallel. The simulation side runs the model's tests, regenerates the bench vectors into build/ and compares them with tests/cases/, runs every unit bench, runs `signoff run signoff/ofdmrx_chip.toml --only lock,design,bench,mutants`, the workload at ACS_UNITS 16 and 64, the four-state reset check on the RTL and the current-density script's own tests. The flow side runs synthesis, floorplan and placement, the floorplan and scan check with its refusal of a damaged copy, and `signoff run --early` on the placed database. It took 20 minutes on a clean checkout of commit `e1a9f68` at 15 cores, and runs the hand-off generators' refusal tests too.
 
 Other targets: `make vectors` regenerates tests/cases/ from model/gen_vectors.py, and `make synth`, `make floorplan` and `make place` run the flow stages in build/flow/. `make signoff` builds the chip from the committed files to GDS and then runs `signoff run signoff/ofdmrx_chip.toml` with every group, mode and corner, followed by the project's own checks on the final netlist, database and stream: scan flush through every chain, BIST, the four-state reset check, the floorplan rules, the routed layers (signal and clock wiring on Metal1 to Metal5, only bond pads above), the keep-out, the current density, and the BIST's power against the workload's from a second power analysis (`signoff/ofdmrx_chip_bist.toml`, over the power-on BIST of the same workload run). The release run of `92dbd0f` took 2.0 hours to GDS, 42 minutes for the whole sign-off run and 2 hours 54 minutes in all at 8 threads. None of it is part of `make ci`, which now also runs the BIST power comparison on its own test inputs.
 
