@@ -75,7 +75,7 @@ Survivor banks upright
 
 The release run's worst path lost 1.0 ns to clock trunk nets routed round the flat survivor bank ``u_surv0`` (run 15). Lying flat, each bank blocks the vertical layers (Metal2 and Metal4) across 785 um. A build of branch ``upright`` turned both banks upright (``u_surv0`` pins east, ``u_surv1`` pins west) with the same 600 um decoder band between them, and ran from synthesis to global routing at 3 threads.
 
-Its first placement stopped in detailed placement with ``DPL-0033`` (2,363 site-alignment failures and 2,060 overlaps in the rows at the banks' foot, with cells placed outside the die). The flow's ``improve_placement`` takes a fixed macro's size from its master without turning it, so an upright bank blocked those rows as if it lay flat. With that step off (``ENABLE_DPO = 0``) placement was legal, but every later figure was worse than the release run's:
+Its first placement stopped in detailed placement with ``DPL-0033`` (2,363 site-alignment failures and 2,060 overlaps in the rows at the banks' foot, with cells placed outside the die). The legalization itself was clean, and the failure came from the flow's ``improve_placement``, which emptied the 32 rows across a flat bank's footprint at the foot of ``u_surv0`` and pushed about 1,400 cells out of the core. It probably takes a fixed macro's size from its master without turning it; why ``u_surv1`` and the turned sample memories do not show the same was not found. With that step off (``ENABLE_DPO = 0``) placement was legal, but every later figure was worse than the release run's:
 
 .. list-table::
    :header-rows: 1
