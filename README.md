@@ -8,7 +8,7 @@ The picture is the final database of the release run (run record runs/r15_releas
 
 ## Release 1.0
 
-Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss stands in signoff/pending with its figure, cause and the attempts made. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The commits after `92dbd0f` add the run's records, the regenerated open items and the documents' figures, and two changes measured only in side runs on the release build (run 16): the denser front-end fill near the keep-out and the reworked ECO script, which is not in the chain.
+Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss stands in signoff/pending with its figure, cause and the attempts made. Setup has had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The commits after `92dbd0f` add the run's records, the regenerated open items and the documents' figures, and two changes measured only in side runs on the release build (run 16): the denser front-end fill near the keep-out and the reworked ECO script, which is not in the chain.
 
 ## Targets and results
 
