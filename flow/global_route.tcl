@@ -15,6 +15,14 @@ proc ::detailed_placement {args} {
   ::detailed_placement_stock {*}$args
 }
 
+# The tree is balanced on global-route parasitics ahead of the design repair.
+source [file join [file dirname [info script]] clock_balance.tcl]
+rename ::repair_design_helper ::repair_design_stock
+proc ::repair_design_helper {args} {
+  balance_clock_tree
+  ::repair_design_stock {*}$args
+}
+
 # With parasitics fitted to extraction global route reads every detour in
 # full, so the repair works on the worst tenth of the violating endpoints and
 # its iterations are bounded, to keep the stage to minutes.
@@ -22,6 +30,32 @@ set ::env(TNS_END_PERCENT) 10
 rename ::repair_timing_helper ::repair_timing_unbounded
 proc ::repair_timing_helper {args} {
   ::repair_timing_unbounded -max_iterations 1500 {*}$args
+  shift_hold_repair
+}
+
+# The tree grows after the cts stage's repair in scan shift, and the balance
+# above adds to it, so the tester inputs lose their hold again. The session's
+# constraints are turned to the shift mode's for hold (test mode high, tester
+# inputs timed from core_clk) and back once the repair is done.
+proc shift_hold_repair {} {
+  set tester_inputs [get_ports {host_rx_valid_i host_rx_data_i[*] host_rst_n_i}]
+  set_case_analysis 1 [get_ports test_mode_i]
+  set_case_analysis 1 [get_pins u_pad_test_mode_i/p2c]
+  unset_input_delay -clock host_clk $tester_inputs
+  set_input_delay -clock core_clk -max 18.0 $tester_inputs
+  set_input_delay -clock core_clk -min 2.0 $tester_inputs
+  puts "shift hold: before repair"
+  report_worst_slack -min
+
+  repair_timing -hold -hold_margin 0.05 -max_iterations 1500
+  puts "shift hold: after repair"
+  report_worst_slack -min
+
+  unset_input_delay -clock core_clk $tester_inputs
+  set_input_delay -clock host_clk -max 18.0 $tester_inputs
+  set_input_delay -clock host_clk -min 2.0 $tester_inputs
+  set_case_analysis 0 [get_ports test_mode_i]
+  set_case_analysis 0 [get_pins u_pad_test_mode_i/p2c]
 }
 
 # Output pads beside the keep-out are reached around it, through the channel
