@@ -51,6 +51,37 @@ proc shift_hold_repair {} {
   puts "shift hold: after repair"
   report_worst_slack -min
 
+  # repair_timing leaves the tester inputs' paths short (RSZ-0064), so each
+  # pin still missing gets delay cells in front of it, about 0.6 ns apiece
+  for {set round 0} {$round < 3} {incr round} {
+    set misses {}
+    foreach path [sta::find_timing_paths -from $tester_inputs -path_delay min -slack_max 0.0 \
+      -group_path_count 1000 -endpoint_path_count 1] {
+      lappend misses [list [$path pin] [$path slack]]
+    }
+    if {![llength $misses]} break
+    set added 0
+    foreach miss $misses {
+      lassign $miss pin slack
+      set count [expr {min(4, int(ceil((0.05 - $slack) / 0.6)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        if {[catch {insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+          -buffer_name shift_hold_delay -net_name shift_hold_delay_net} message]} {
+          puts "shift hold: no delay cell before [get_full_name $pin]: $message"
+          break
+        }
+        incr added
+      }
+    }
+    puts "shift hold: round $round, [llength $misses] pins behind $added delay cells"
+    if {!$added} break
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+  }
+
   unset_input_delay -clock core_clk $tester_inputs
   set_input_delay -clock host_clk -max 18.0 $tester_inputs
   set_input_delay -clock host_clk -min 2.0 $tester_inputs
