@@ -256,3 +256,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - \-
      - r16_after_release.rst
+   * - run 18, clock trees balanced at global routing (``make signoff``, clean checkout)
+     - ``53a1503``
+     - GDS and one whole sign-off run with ``--record``, SIGNOFF FAIL (slack; antenna, clocks and electrical open); own checks and hand-off pass
+     - -0.902
+     - -133.5
+     - -0.475 (shift), -0.014 (func, fast)
+     - 0
+     - clean; 5 antenna nets
+     - 1.793
+     - r18_clock_balance.rst
