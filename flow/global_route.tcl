@@ -34,16 +34,20 @@ proc ::repair_timing_helper {args} {
 }
 
 # The tree grows after the cts stage's repair in scan shift, and the balance
-# above adds to it, so the tester inputs lose their hold again. The session's
-# constraints are turned to the shift mode's for hold (test mode high, tester
-# inputs timed from core_clk) and back once the repair is done.
+# above adds to it, so the tester inputs and the scan enable lose their hold
+# again. The session's constraints are turned to the shift mode's for hold
+# (test mode high, tester inputs and scan enable timed from core_clk) and back
+# once the repair is done.
 proc shift_hold_repair {} {
   set tester_inputs [get_ports {host_rx_valid_i host_rx_data_i[*] host_rst_n_i}]
+  set scan_enable [get_ports scan_en_i]
   set_case_analysis 1 [get_ports test_mode_i]
   set_case_analysis 1 [get_pins u_pad_test_mode_i/p2c]
   unset_input_delay -clock host_clk $tester_inputs
   set_input_delay -clock core_clk -max 18.0 $tester_inputs
   set_input_delay -clock core_clk -min 2.0 $tester_inputs
+  unset_path_exceptions -hold -from $scan_enable
+  set_input_delay -clock core_clk -min 2.0 $scan_enable
   puts "shift hold: before repair"
   report_worst_slack -min
 
@@ -55,7 +59,7 @@ proc shift_hold_repair {} {
   # pin still missing gets delay cells in front of it, about 0.6 ns apiece
   for {set round 0} {$round < 3} {incr round} {
     set misses {}
-    foreach path [sta::find_timing_paths -from $tester_inputs -path_delay min -slack_max 0.0 \
+    foreach path [sta::find_timing_paths -from [concat $tester_inputs $scan_enable] -path_delay min -slack_max 0.0 \
       -group_path_count 1000 -endpoint_path_count 1] {
       lappend misses [list [$path pin] [$path slack]]
     }
@@ -83,8 +87,10 @@ proc shift_hold_repair {} {
   }
 
   unset_input_delay -clock core_clk $tester_inputs
+  unset_input_delay -clock core_clk $scan_enable
   set_input_delay -clock host_clk -max 18.0 $tester_inputs
   set_input_delay -clock host_clk -min 2.0 $tester_inputs
+  set_false_path -hold -from $scan_enable
   set_case_analysis 0 [get_ports test_mode_i]
   set_case_analysis 0 [get_pins u_pad_test_mode_i/p2c]
 }
