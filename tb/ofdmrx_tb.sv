@@ -550,9 +550,8 @@ module ofdmrx_tb;
     return {slot % 4 == 0, 24'h0};
   endfunction
 
-  initial begin
+  task automatic drive_samples();
     logic [24:0] word;
-    wait (vectors_loaded);
     word = slot_word(0);
     smp_sync_i = word[24];
     smp_data_i = word[23:12];
@@ -569,7 +568,7 @@ module ofdmrx_tb;
       smp_clk_i = 1'b1;
       current_slot++;
     end
-  end
+  endtask
 
   // host receiver
   task automatic check_report_flags();
@@ -844,7 +843,11 @@ module ofdmrx_tb;
     tx_bytes.push_back(address);
     append_checksum();
     send_packet();
-    if (wait_answer) wait (reads_answered >= number);
+
+    // Each wait expression becomes a trigger of its own that the simulator
+    // checks in every scheduling pass, so the waits loop on the change of one
+    // variable instead.
+    if (wait_answer) while (reads_answered < number) @(reads_answered);
   endtask
 
   task automatic read_shadow(input logic [7:0] address);
@@ -979,7 +982,7 @@ module ofdmrx_tb;
 
   task automatic run_core_reset();
     configure();
-    wait (current_slot >= int'(meta[0]));
+    while (current_slot < int'(meta[0])) @(current_slot);
     $display("core reset at slot %0d, %0.1f ns", meta[0], $realtime);
     core_rst_n_i = 1'b0;
     #(CORE_RESET_NS);
@@ -989,13 +992,13 @@ module ofdmrx_tb;
   endtask
 
   task automatic run_host_reset();
-    wait (report_bytes >= REPORT_LENGTH / 2);
+    while (report_bytes < REPORT_LENGTH / 2) @(report_bytes);
     $display("host reset during the BIST report at %0.1f ns", $realtime);
     pulse_host_reset();
     configure();
 
     // cut a register write after its second byte once the report is through
-    wait (expected_next[REPORTS] >= 1);
+    while (expected_next[REPORTS] < 1) @(expected_next[REPORTS]);
     build_write(meta[1][7:0], meta[2][15:0]);
     send_packet(1'b0, 2);
     $display("host reset after two bytes of a register write at %0.1f ns", $realtime);
@@ -1005,7 +1008,7 @@ module ofdmrx_tb;
     read_register(meta[1][7:0], shadow[meta[1][7:0]], '1, 1'b0, 1'b1);
 
     // three symbol periods of host reset while every channel decodes
-    wait (current_slot >= int'(meta[0]));
+    while (current_slot < int'(meta[0])) @(current_slot);
     $display("host reset of %0d host cycles at slot %0d, %0.1f ns", LONG_HOST_RESET_CYCLES, meta[0], $realtime);
     host_cycle();
     host_rst_n_i = 1'b0;
@@ -1030,7 +1033,7 @@ module ofdmrx_tb;
 
   task automatic run_bist_packet();
     configure();
-    wait (current_slot >= int'(meta[0]));
+    while (current_slot < int'(meta[0])) @(current_slot);
     $display("BIST start packet at slot %0d, %0.1f ns", meta[0], $realtime);
     start_bist();
   endtask
@@ -1183,6 +1186,9 @@ module ofdmrx_tb;
     set_resync_points();
     map_symbol_ends();
     vectors_loaded = 1'b1;
+    fork
+      drive_samples();
+    join_none
     if (error_count > 0) finish_run();
 
     watchdog_ns = real'(sample_count) * SAMPLE_PERIOD_NS + WATCHDOG_MARGIN_NS;
