@@ -756,7 +756,7 @@ Clock tree
 
 The clock tree is built per clock, with ``core_clk`` the main tree and a fanout of at most 8 on every net. The SRAM clock pins hang on a branch of their own that arrives about 0.6 ns ahead of the flip-flops around them, because the macros' address, enable and data inputs need up to 0.85 ns of hold at the slow corner. This also lengthens the read path, which the 2-cycle read latency absorbs.
 
-The tree builder balances its branches on straight wires, but the flat survivor bank ``u_surv0`` and the FFT delay lines block both vertical layers (Metal2 and Metal4) across 700 to 785 um, and the trunks that cross them are routed round their ends. In the release run the registers' clock arrival at the slow corner spread from 3.6 to 4.8 ns, the south half of the core arriving about 0.5 ns after the north half. After global routing, every branch point of the two ``core_clk`` trees, from the pad's output on, is therefore balanced on global-route parasitics: each child branch that arrives more than 80 ps before the latest child's mean gets a chain of ``sg13g2_buf_8`` in front of it, in two passes. The SRAM branch counts for nothing there, so its lead is kept. The insertion delay grows by about 0.6 ns, which scan shift repays at the tester inputs. Their hold is repaired again in the same session, under the shift mode's constraints, with delay cells where the resizer leaves a path short.
+The tree builder balances its branches on straight wires, but the flat survivor bank ``u_surv0`` and the FFT delay lines block both vertical layers (Metal2 and Metal4) across 700 to 785 um, and the trunks that cross them are routed round their ends. In the release run the registers' clock arrival at the slow corner spread from 3.6 to 4.8 ns, the south half of the core arriving about 0.5 ns after the north half. After global routing, every branch point of the two ``core_clk`` trees, from the pad's output on, is therefore balanced on global-route parasitics: each child branch that arrives more than 80 ps before the latest child's mean gets a chain of ``sg13g2_buf_8`` in front of it, in two passes. The SRAM branch counts for nothing there, so its lead is kept. The insertion delay grows by about 0.6 ns, which scan shift repays at the tester inputs and the scan enable. Their hold is repaired again in the same session, under the shift mode's constraints, with delay cells where the resizer leaves a path short.
 
 Verification plan
 -----------------

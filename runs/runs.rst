@@ -266,3 +266,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - clean; 5 antenna nets
      - 1.793
      - r18_clock_balance.rst
+   * - run 19, ECO stage in the chain (build of run 18 kept to routing)
+     - ``62698d4`` (branch ``eco2``)
+     - ECO, GDS and one whole sign-off run with ``--record``, SIGNOFF FAIL (routing, DRC, slack); not taken
+     - -3.425
+     - -91.0
+     - -0.446 (shift), func met
+     - 0
+     - 6 M2.b, 18,590 router markers (patches lost); 3 antenna nets
+     - 1.807
+     - r19_eco_chain.rst
