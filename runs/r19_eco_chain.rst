@@ -74,6 +74,6 @@ The scan enable was not in the shift hold repair, so ``scan_en_i`` to the ``SCE`
 Fixes after the run
 -------------------
 
-Branch ``eco2`` carries the three fixes: the database is written before the last extraction, rebuffer cells of the session that only drive another one are removed after the setup repair, and the scan enable joins the shift hold repair, at global routing as well (on main, commit ``67fd184``). A side run of the ECO stage with the last two fixes, on the same routed database at 4 threads, removed 129 chained rebuffer cells with the repair's estimate unchanged (-0.62 ns), and its shift repair saw the scan enable's paths (-0.48 ns before, +0.01 ns after). None of these fixes has yet run through the detailed route and sign-off, so the ECO stage is not in the chain on main, and run 18 stays the project's figure of record.
+Branch ``eco2`` carries the three fixes: the database is written before the last extraction, rebuffer cells of the session that only drive another one are removed after the setup repair, and the scan enable joins the shift hold repair, at global routing as well (on main, commit ``67fd184``). A side run of the ECO stage with the last two fixes, on the same routed database at 4 threads, removed 129 chained rebuffer cells with the repair's estimate unchanged (-0.62 ns), and its shift repair saw the scan enable's paths (-0.48 ns before, +0.01 ns after). That side run then finished its detailed route (about 3 hours at 4 threads), and the flow's own extraction of its result read setup at slow -0.96 ns with TNS -55.2 ns (run 19's stage read -3.42 and -91.0 on the same scale) and no hold miss at either corner. It did not yet write the database before its last extraction, so it was not given to sign-off. None of these fixes has yet run through sign-off, so the ECO stage is not in the chain on main, and run 18 stays the project's figure of record.
 
 The own checks of this run were not read for a decision, since the database is not taken.
