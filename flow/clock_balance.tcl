@@ -144,3 +144,53 @@ proc balance_clock_tree {} {
     balance_spread "after pass $pass"
   }
 }
+
+# Leaf nets whose driver is already an sg13g2_buf_16 or a clock gate and whose
+# registers lie several hundred microns apart reach the far registers with a
+# clock-pin slew over the 150 ps bar at typical (run 18: 40 pins, up to 295 ps),
+# and the flow's repairs leave clock nets alone. Each register whose clock-pin
+# slew at the slow corner is above the limit below gets a buffer of its own
+# beside it, so that its clock pin is driven over a short wire. The limit is
+# 0.18 ns at slow, about 0.13 ns at typical, which leaves room for the routed
+# wire.
+set ::leaf_cell sg13g2_buf_4
+set ::leaf_limit 0.18
+
+proc clock_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} continue
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $::leaf_limit} {
+      lappend pins $pin
+    }
+  }
+  puts [format "clock leaves: %d register clock pins over %.2f ns at slow, worst %.3f ns" \
+    [llength $pins] $::leaf_limit $worst]
+  if {![llength $pins]} return
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell $::leaf_cell -load_pins $pin -location $location \
+      -buffer_name clkleaf -net_name clkleaf_net
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set left 0
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} continue
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $::leaf_limit} {
+      incr left
+    }
+  }
+  puts [format "clock leaves: %d buffers added, %d pins still over, worst %.3f ns" [llength $pins] $left $worst]
+}

@@ -15,13 +15,28 @@ proc ::detailed_placement {args} {
   ::detailed_placement_stock {*}$args
 }
 
-# The tree is balanced on global-route parasitics ahead of the design repair.
+# The tree is balanced on global-route parasitics ahead of the design repair,
+# and the registers at the far ends of long leaf nets get a buffer each.
 source [file join [file dirname [info script]] clock_balance.tcl]
 rename ::repair_design_helper ::repair_design_stock
 proc ::repair_design_helper {args} {
   balance_clock_tree
+  clock_leaf_buffers
   ::repair_design_stock {*}$args
 }
+
+# Margins of the repairs in this stage, from what run 18's extraction of the
+# routed database read against its global route. Routing lengthened the nets
+# of small cells, whose slew read up to 2.937 ns against the 2.507 ns limit at
+# slow (17 % over) and whose load read up to 333.6 fF against 300 fF (11 %),
+# so the design repair keeps 20 % of slew and 15 % of load in hand. Hold paths
+# that this repair left with its 0.03 ns margin read down to -0.014 ns at fast
+# after routing, so hold keeps 0.08 ns here, in the functional and in the
+# shift constraints. Setup keeps 0.1 ns against the routed wire.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 15
+set ::env(HOLD_SLACK_MARGIN) 0.08
+set ::env(SETUP_SLACK_MARGIN) 0.1
 
 # With parasitics fitted to extraction global route reads every detour in
 # full, so the repair works on the worst tenth of the violating endpoints and
@@ -51,7 +66,7 @@ proc shift_hold_repair {} {
   puts "shift hold: before repair"
   report_worst_slack -min
 
-  repair_timing -hold -hold_margin 0.05 -max_iterations 1500
+  repair_timing -hold -hold_margin 0.08 -max_iterations 1500
   puts "shift hold: after repair"
   report_worst_slack -min
 
@@ -67,7 +82,7 @@ proc shift_hold_repair {} {
     set added 0
     foreach miss $misses {
       lassign $miss pin slack
-      set count [expr {min(4, int(ceil((0.05 - $slack) / 0.6)))}]
+      set count [expr {min(4, int(ceil((0.08 - $slack) / 0.6)))}]
       for {set index 0} {$index < $count} {incr index} {
         if {[catch {insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
           -buffer_name shift_hold_delay -net_name shift_hold_delay_net} message]} {

@@ -12,51 +12,58 @@ module fft_cmul #(
   output logic signed [OUT_WIDTH-1:0] out_im
 );
 
-  // each twiddle part is split into a signed high and an unsigned low byte, so
-  // the multipliers are eight bits wide on one side and fit one cycle
-  localparam int PART_WIDTH = IN_WIDTH + 8;
+  // Each twiddle part is split into a signed high and an unsigned low byte,
+  // and each low byte into two unsigned nibbles. The first register stage
+  // holds the four high-byte products and the eight low-nibble products, and
+  // the second sums them, shifted, into the rounded result. No first-stage
+  // multiplier is wider than eight bits on its twiddle side, and the low-byte
+  // products, which were the deepest, are four bits wide.
+  localparam int HIGH_WIDTH = IN_WIDTH + 8;
+  localparam int NIBBLE_WIDTH = IN_WIDTH + 4;
   localparam int SUM_WIDTH = IN_WIDTH + 17;
   localparam logic signed [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(8192);
 
-  logic signed [7:0] cosine_high;
-  logic signed [8:0] cosine_low;
-  logic signed [7:0] sine_high;
-  logic signed [8:0] sine_low;
-  logic signed [PART_WIDTH-1:0] rr_high;
-  logic signed [PART_WIDTH-1:0] rr_low;
-  logic signed [PART_WIDTH-1:0] ii_high;
-  logic signed [PART_WIDTH-1:0] ii_low;
-  logic signed [PART_WIDTH-1:0] ri_high;
-  logic signed [PART_WIDTH-1:0] ri_low;
-  logic signed [PART_WIDTH-1:0] ir_high;
-  logic signed [PART_WIDTH-1:0] ir_low;
+  // products in the order rr, ii, ri, ir
+  logic signed [IN_WIDTH-1:0] factor [4];
+  logic signed [15:0] twiddle [4];
+  logic signed [HIGH_WIDTH-1:0] high_product [4];
+  logic signed [NIBBLE_WIDTH-1:0] upper_product [4];
+  logic signed [NIBBLE_WIDTH-1:0] lower_product [4];
+  logic signed [SUM_WIDTH-1:0] part [4];
 
-  assign cosine_high = twiddle_re[15:8];
-  assign cosine_low = {1'b0, twiddle_re[7:0]};
-  assign sine_high = twiddle_im[15:8];
-  assign sine_low = {1'b0, twiddle_im[7:0]};
+  assign factor[0] = in_re;
+  assign factor[1] = in_im;
+  assign factor[2] = in_re;
+  assign factor[3] = in_im;
+  assign twiddle[0] = twiddle_re;
+  assign twiddle[1] = twiddle_im;
+  assign twiddle[2] = twiddle_im;
+  assign twiddle[3] = twiddle_re;
 
-  // partial products
-  always_ff @(posedge clk_advance or negedge rst_n) begin
-    if (!rst_n) begin
-      rr_high <= '0;
-      rr_low <= '0;
-      ii_high <= '0;
-      ii_low <= '0;
-      ri_high <= '0;
-      ri_low <= '0;
-      ir_high <= '0;
-      ir_low <= '0;
-    end else begin
-      rr_high <= PART_WIDTH'(in_re * cosine_high);
-      rr_low <= PART_WIDTH'(in_re * cosine_low);
-      ii_high <= PART_WIDTH'(in_im * sine_high);
-      ii_low <= PART_WIDTH'(in_im * sine_low);
-      ri_high <= PART_WIDTH'(in_re * sine_high);
-      ri_low <= PART_WIDTH'(in_re * sine_low);
-      ir_high <= PART_WIDTH'(in_im * cosine_high);
-      ir_low <= PART_WIDTH'(in_im * cosine_low);
+  for (genvar k = 0; k < 4; k++) begin : g_product
+    logic signed [7:0] high;
+    logic signed [4:0] upper;
+    logic signed [4:0] lower;
+
+    assign high = twiddle[k][15:8];
+    assign upper = {1'b0, twiddle[k][7:4]};
+    assign lower = {1'b0, twiddle[k][3:0]};
+
+    always_ff @(posedge clk_advance or negedge rst_n) begin
+      if (!rst_n) begin
+        high_product[k] <= '0;
+        upper_product[k] <= '0;
+        lower_product[k] <= '0;
+      end else begin
+        high_product[k] <= HIGH_WIDTH'(factor[k] * high);
+        upper_product[k] <= NIBBLE_WIDTH'(factor[k] * upper);
+        lower_product[k] <= NIBBLE_WIDTH'(factor[k] * lower);
+      end
     end
+
+    // the whole product: high * 256 + upper * 16 + lower
+    assign part[k] = (SUM_WIDTH'(high_product[k]) <<< 8) + (SUM_WIDTH'(upper_product[k]) <<< 4)
+                     + SUM_WIDTH'(lower_product[k]);
   end
 
   // combine and round half up to the data scale
@@ -65,10 +72,8 @@ module fft_cmul #(
       out_re <= '0;
       out_im <= '0;
     end else begin
-      out_re <= OUT_WIDTH'(((SUM_WIDTH'(rr_high) <<< 8) - (SUM_WIDTH'(ii_high) <<< 8)
-                            + SUM_WIDTH'(rr_low) - SUM_WIDTH'(ii_low) + HALF) >>> 14);
-      out_im <= OUT_WIDTH'(((SUM_WIDTH'(ri_high) <<< 8) + (SUM_WIDTH'(ir_high) <<< 8)
-                            + SUM_WIDTH'(ri_low) + SUM_WIDTH'(ir_low) + HALF) >>> 14);
+      out_re <= OUT_WIDTH'((part[0] - part[1] + HALF) >>> 14);
+      out_im <= OUT_WIDTH'((part[2] + part[3] + HALF) >>> 14);
     end
   end
 
