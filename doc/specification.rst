@@ -539,6 +539,9 @@ From the freeze on, CI runs the coverage check with the bench, and an RTL change
    * - ``e6d0b72``
      - ``mbist_ctrl`` holds the BIST write data in one register per group and one per port B of the two-port macros, each loaded only by a write of its own group and port. Before, one register drove the data pins of all twelve macros and changed in nearly every march cycle. The BIST's accesses, signatures, pass flags and length are unchanged.
      - The sign-off power report of the second full pass put the power-on BIST at 39.93 mW against 36.51 mW for the sustained workload, which misses review row DR-12. Its macro data pins took 5.56 mW of that. The change lowers the BIST by 6.0 mW at placement (run record *Run 11: BIST power*).
+   * - ``35b082b``
+     - ``fft_cmul`` multiplies the low byte of each twiddle part by its two nibbles: the first register stage holds the high-byte product and the two nibble products of each of the four products, and the second sums them with the rounding constant. The outputs are the same bit for bit and the FFT's latency is unchanged.
+     - The sign-off timing report of run 18 put the worst setup path at slow (-0.902 ns) from ``u_twiddle1`` into the low-byte products of ``u_multiply1``, about 30 cell levels and 7.2 ns of logic. At placement the change takes the worst setup path from -0.369 to -0.087 ns and the utilization from 53.40 to 53.79 % (run record *Run 20: FFT multiplier trials at placement*).
 
 The release of decoded bits changed the RTL after the freeze, with design review row DR-14 and the rows of its review, DR-19 to DR-22, as its reason. It adds the pass 3 replay to ``pass_sched``, ``deint``, ``vit_dec``, ``vit_traceback`` and ``dp_packet``, the drop of data packets in a host reset to ``host_tx``, and takes the last symbol's header bits in ``hdr_parse``. The flow's synthesis of the sources of ``6019131`` has 76,989 logic cells, buffers and ties aside, and 12,263 registers, against 75,792 and 12,005 for the frozen RTL in the second full pass, so it adds 1.6 % of logic cells and 44,244 um\ :sup:`2` (2.3 %) of standard-cell area before placement. Scaled alike, the placed cells of the freeze would come to about 1.528 mm\ :sup:`2` and the utilization to about 53.1 %, inside the band of 52 ± 2 %, so the outline is kept. These are estimates until the next placement.
 

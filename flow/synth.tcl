@@ -45,10 +45,14 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 
-# Without a delay target ABC relaxes every path to the deepest one in the design
-# and adders come out as slow ripple chains. ABC maps with the typical Liberty,
-# where the period comes to about 5.2 ns, and 1.5 ns of that is left to the
-# registers, wires and buffers of the slow corner.
+# ABC maps with the typical Liberty, where the period comes to about 5.2 ns,
+# and 1.5 ns of that was meant for the registers, wires and buffers of the
+# slow corner. The target lies below the deepest path that ABC can reach, and
+# then it has no effect of its own: a target of 3200 gave the same netlist as
+# 3700, cell for cell, and on a small test design every target from 500 to
+# 3700 ps gave one netlist (run record *Run 20: FFT multiplier trials at
+# placement*). Paths away from the deepest one still come out deeper than they
+# need to be, so the deepest logic is cut in the RTL.
 set abc_delay 3700
 lset abc_args 1 "+strash;dch;map,-B,0.9,-D,$abc_delay;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 log_cmd abc {*}$abc_args

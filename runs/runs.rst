@@ -276,3 +276,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - 6 M2.b, 18,590 router markers (patches lost); 3 antenna nets
      - 1.807
      - r19_eco_chain.rst
+   * - run 20, FFT multiplier trials to placement (seven variants side by side)
+     - ``35b082b`` (trial g, taken); the other trials on the sources of ``b518937``
+     - placement; one whole run on the first cut stopped in the tree stage (utilization 55.40 %)
+     - -0.087 (placed, ideal clocks)
+     - -8.2 (placement repair)
+     - \-
+     - \-
+     - \-
+     - 1.558
+     - r20_multiplier_trials.rst
