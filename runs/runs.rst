@@ -286,3 +286,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - 1.558
      - r20_multiplier_trials.rst
+   * - run 21, the multiplier cut and margins at global routing (``make signoff``, clean checkout)
+     - ``35b082b``
+     - GDS and one whole sign-off run with ``--record``, SIGNOFF FAIL (drc, slack, electrical; antenna open; clock and hold rows of run 18 to be removed); own checks pass
+     - -1.228
+     - -42.05
+     - +0.029 (fast), met in every mode
+     - 0
+     - one M3Fil.h window; 3 antenna nets
+     - 1.820
+     - r21_multiplier_cut.rst
