@@ -246,6 +246,8 @@ The functional limitations of this version are listed in the specification (*Spe
 - DRC misses the Activ coverage (AFil.g2) in the one density window over the keep-out.
 - The fast timing model times the macros with their -55 C view, because they ship none at -40 C.
 
+These are the misses of release 1.0. The latest whole run after it, *Run 21: the multiplier cut and the margins at global routing* (commit ``35b082b``), meets hold at every corner and mode and clock-pin slew, and misses setup at the slow corner by 1.228 ns (312 endpoints, 42.05 ns in all) on the BIST paths that cross the die, the output setup of ``mbist_pass_o`` in shift by 0.726 ns, 2 slew and 3 capacitance pins at slow, one M3Fil.h density window over the keep-out and 3 antenna nets. Its views are not those of the release, and the figures of these notes stay those of *Run 15: release run*.
+
 What was not checked
 --------------------
 

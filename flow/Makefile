@@ -79,10 +79,11 @@ route: grt
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair on the routed database, with extracted parasitics, into 5_4_eco.odb.
-# It is not yet part of the chain. Its repair and incremental global route end
-# in minutes, but the detailed router misreads the routed wires that it reads
-# back (DRT-1010), so the stage routes the whole design again from its guides,
-# and no run of it has yet finished.
+# It is not part of the chain. Its repair and incremental global route end in
+# minutes, but the detailed router misreads the routed wires that it reads back
+# (DRT-1010), so the stage routes the whole design again from its guides. Run
+# 19 ran a later version of it in the chain, which was not taken (run record
+# *Run 19: the ECO stage in the chain*); this version is run 16's.
 eco: route
 	$(call run_stage,eco,5_4_eco.odb,$(ECO_INPUTS),route,openroad -version, \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)

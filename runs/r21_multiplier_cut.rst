@@ -95,6 +95,9 @@ The ``clocks`` check and part of ``slack`` and ``electrical`` fail only because 
    * - Workload power (mW), of it clocks
      - 41.40, 26.89
      - 42.77, 28.28
+   * - BIST power (mW), against the workload's
+     - 38.41 against 41.40
+     - 39.99 against 42.77
    * - IR drop, worst rail
      - 0.182 % (2.18 mV)
      - 0.174 % (2.09 mV)
@@ -118,6 +121,8 @@ The shift output ``mbist_pass_o`` lost 0.486 ns against run 18. Its register dri
 The hold misses of run 18 are gone at every corner and mode, the clock pins are all within 150 ps at typical, and the slew misses at typical and fast are gone. The routed capacitance of one register output, ``g_chn[1].u_arb/mem_din[9]`` (345.5 fF at typical against 300 fF), is new.
 
 A side run of the global routing stage on this run's tree (4 threads) also brought every leaf group (the registers behind one clone of a clock gate or one leaf buffer) up to the 95th percentile of arrival with a chain in front of its driver: 976 of 2,580 groups took 999 buffers. Its own repair ended at -0.712 ns against -0.998 ns, but the finished database read -0.976 ns (966 endpoints) against -0.901 ns, so it was not taken.
+
+The own checks of ``make signoff`` passed on the final netlist, database and stream (scan flush of 8 chains and 12,409 flip-flops, BIST, four-state reset, floorplan rules with 53.79 % utilization, routed layers, keep-out, current density, BIST power), each with its refusal of a bad input, and ``make handoff`` wrote its 22 files. The whole command took 3 h 32 min.
 
 Not checked
 -----------

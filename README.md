@@ -8,7 +8,7 @@ The picture is the final database of run 21 (run record runs/r21_multiplier_cut.
 
 ## Release 1.0
 
-Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss of that run stood in signoff/pending with its figure, cause and the attempts made, and the list now holds the misses of run 21. At the release, setup had had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The pad order, the drop maps and the integration notes' figures are those of the release run. The commits after `92dbd0f` add its records, the denser front-end fill near the keep-out, the clock trees balanced at global routing (run 18), the scan enable in the shift hold repair at global routing, a faster bench, an ECO stage that was run in the chain once (run 19) and is not taken, and the twiddle multipliers' register cut with margins and clock-pin buffers at global routing (run 21, the latest whole `make signoff`).
+Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss of that run stood in signoff/pending with its figure, cause and the attempts made, and the list now holds the misses of run 21. At the release, setup had had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The pad order, the drop maps and the integration notes' figures are those of the release run; run 21's `make handoff` gave the same pad order. The commits after `92dbd0f` add its records, the denser front-end fill near the keep-out, the clock trees balanced at global routing (run 18), the scan enable in the shift hold repair at global routing, a faster bench, an ECO stage that was run in the chain once (run 19) and is not taken, and the twiddle multipliers' register cut with margins and clock-pin buffers at global routing (run 21, the latest whole `make signoff`).
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Every figure below comes from run 21, one `make signoff` from a clean checkout o
 | `core_clk` port skew in shift | the sign-off limit of 1.2 ns | 0.81 ns | run 21, `35b082b` |
 | Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | 0.174 % (2.09 mV), worst rail | run 21, `35b082b` |
 | Workload power | recorded | 42.77 mW, sustained decoding after the power-on BIST, 28.28 mW of it in the clock network | run 21, `35b082b` |
-| BIST power | below the workload's | 38.41 mW | run 18, `53a1503` |
+| BIST power | below the workload's | 39.99 mW (clocks 25.04, macros 9.07) against 42.77 mW | run 21 (`make signoff`'s BIST power run), `35b082b` |
 | DRC and LVS of the final GDS | clean | LVS clean; DRC one M3Fil.h density window over the keep-out (open); 3 antenna nets (open) | run 21, `35b082b` |
 | BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,409 flip-flops flush | run 21, `35b082b` |
 | Four-state reset, keep-out, floorplan rules, routed layers, current density on the final design | pass | pass | run 21, `35b082b` |
