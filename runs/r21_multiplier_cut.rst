@@ -91,7 +91,7 @@ The ``clocks`` check and part of ``slack`` and ``electrical`` fail only because 
      - 3
    * - DRC
      - clean
-     - one M3Fil.h window at (2000, 2000)
+     - one M3Fil.h window, (1600, 1600) to (2400, 2400) um, 24.615 % against 25 %
    * - Workload power (mW), of it clocks
      - 41.40, 26.89
      - 42.77, 28.28
@@ -117,6 +117,8 @@ The FFT no longer sets the worst path. At slow its worst endpoints read -0.259 n
 - the decoder's channel-memory write data ``u_vit/cm_wdata`` (-0.583 ns) and its metric banks and add-compare-select (-0.376 to -0.260 ns).
 
 The shift output ``mbist_pass_o`` lost 0.486 ns against run 18. Its register drives 187 fF, and a placement buffer ``sg13g2_buf_2`` then drives 421 fF of wire to the buffer at the keep-out's corner (1.08 ns, 1.33 ns of slew). Both worst paths are undersized drivers on routed wire, which a repair on extracted parasitics would size; the flow has none in its chain yet (runs 16 and 19).
+
+The one DRC miss is the Metal3 coverage of the 800 um window from (1600, 1600) to (2400, 2400) um, which holds the keep-out's southwest part: 24.615 % against 25 % (the density deck's marker; the tool's own line names the window's centre). Run 18 met it with the same fill scripts, so the routed Metal3 in that window fell; denser Metal3 fill beside the keep-out is the fix.
 
 The hold misses of run 18 are gone at every corner and mode, the clock pins are all within 150 ps at typical, and the slew misses at typical and fast are gone. The routed capacitance of one register output, ``g_chn[1].u_arb/mem_din[9]`` (345.5 fF at typical against 300 fF), is new.
 

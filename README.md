@@ -45,7 +45,7 @@ Open, each in signoff/pending with its attempts:
 
 - Setup at slow, -1.228 ns (312 endpoints). The worst paths are the BIST paths that cross the die (the report's data select in `u_mbist_ctrl`, where a placement `sg13g2_buf_1` drives 315 fF of routed wire, then `g_word` and the macros' BIST data pins) and the decoder's channel-memory write data (-0.583 ns). The shift output `mbist_pass_o` misses by 0.726 ns behind an `sg13g2_buf_2` that drives 421 fF. Both are undersized drivers on routed wire, which a repair on extracted parasitics would size; the ECO stage (runs 16 and 19) is not in the chain, and its branch from run 19 was not carried to this checkout. A register stage in the BIST paths near the macros is the RTL change that the report now gives a reason for.
 - 2 slew and 3 capacitance pins at slow, one register output's load at typical and fast, and 3 antenna nets, after the margins at global routing.
-- DRC: one M3Fil.h window (800 um at (2000, 2000), over the keep-out), which run 18 met with the same fill scripts; not yet traced.
+- DRC: one M3Fil.h window, (1600, 1600) to (2400, 2400) um over the keep-out, at 24.615 % of Metal3 against 25 %, which run 18 met with the same fill scripts; denser Metal3 fill beside the keep-out is the fix, not yet made.
 - The bench's runs took 56.6 s beside the flow in run 21 against the command's 40 s guideline.
 - Workload power rose to 42.77 mW with the balance and clock-pin buffers. The BIST still draws less (see the table).
 
