@@ -12,7 +12,7 @@ Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: 
 
 ## Targets and results
 
-Every figure below comes from run 21, one `make signoff` from a clean checkout of `35b082b` with an empty build folder, unless the row names another run. The commits after `35b082b` change records, documents and one comment in flow/synth.tcl, which gives the same netlist. Run 18's figures are in runs/r18_clock_balance.rst and the release run's in runs/r15_release.rst.
+Every figure below comes from run 21, one `make signoff` from a clean checkout of `35b082b` with an empty build folder, unless the row names another run. The commits after `35b082b` change records, documents and comments in flow/synth.tcl and flow/Makefile. Run 18's figures are in runs/r18_clock_balance.rst and the release run's in runs/r15_release.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
