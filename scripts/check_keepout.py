@@ -2,8 +2,11 @@ import sys
 
 import klayout.db as db
 
-# layers below TopMetal1, every datatype (drawing, pin, fill)
+# mask layers below TopMetal1, every datatype (drawing, pin, fill): the wells,
+# buried layer and implants as well as the active area, poly, contacts and the
+# metal stack up to TopVia1. The placement boundary layer is no mask and is left out.
 LAYERS = {
+    "NWell": 31, "PWell": 46, "nBuLay": 32, "ThickGateOx": 44, "pSD": 14, "nSD": 7, "SalBlock": 28,
     "Activ": 1, "GatPoly": 5, "Cont": 6, "Metal1": 8, "Via1": 19, "Metal2": 10, "Via2": 29,
     "Metal3": 30, "Via3": 49, "Metal4": 50, "Via4": 66, "Metal5": 67, "TopVia1": 125,
 }

@@ -20,13 +20,13 @@ test:
 	@$(MAKE_CASE) -rd defect=none -rd output=$(BUILD)/good.gds
 	$(CHECK) -rd input=$(BUILD)/good.gds -rd core="0 0 400 400"
 
-# fill in the keep-out and a via across its edge must each fail
+# fill in the keep-out, a via across its edge and a well over its edge must each fail
 negative:
 	@mkdir -p $(BUILD)
-	@for defect in metal_fill via_edge; do \
+	@for defect in metal_fill via_edge nwell_edge; do \
 	  $(MAKE_CASE) -rd defect=$$defect -rd output=$(BUILD)/$$defect.gds || exit 1; \
 	  if $(CHECK) -rd input=$(BUILD)/$$defect.gds -rd core="0 0 400 400" >$(BUILD)/$$defect.log 2>&1; then \
 	    cat $(BUILD)/$$defect.log; echo "keep-out check passed $$defect"; exit 1; fi; \
 	  grep "^keep-out: " $(BUILD)/$$defect.log || { cat $(BUILD)/$$defect.log; exit 1; }; \
 	done
-	@echo "keep-out check failed on both damaged layouts as expected"
+	@echo "keep-out check failed on the three damaged layouts as expected"

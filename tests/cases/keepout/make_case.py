@@ -11,4 +11,7 @@ if defect == "metal_fill":
     top.shapes(layout.layer(30, 22)).insert(db.Box(350000, 350000, 352000, 352000))
 elif defect == "via_edge":
     top.shapes(layout.layer(19, 0)).insert(db.Box(299900, 380000, 300090, 380190))
+elif defect == "nwell_edge":
+    # a cell's well reaching 0.12 um over the keep-out's west edge
+    top.shapes(layout.layer(31, 0)).insert(db.Box(295000, 350000, 300120, 353780))
 layout.write(output)
