@@ -118,7 +118,7 @@ check_floorplan: place
 	  $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # The damaged copy must be refused for each planted fault, so this target passes
-# only when the check fails with all five.
+# only when the check fails with all six.
 check_floorplan_bad: place
 	PLACED_ODB=$(RESULTS)/3_place.odb DAMAGED_ODB=$(FLOW_WORK)/floorplan_bad.odb \
 	  $(OPENROAD) $(PROJECT_DIR)/tests/cases/floorplan_bad.tcl
@@ -127,6 +127,7 @@ check_floorplan_bad: place
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 	grep -q "u_smp_mem0.* has its pins toward the core edge" $(FLOW_WORK)/floorplan_bad.log
 	grep -q "lies in the keep-out" $(FLOW_WORK)/floorplan_bad.log
+	grep -q "the NWell of instance .* reaches into the keep-out" $(FLOW_WORK)/floorplan_bad.log
 	grep -q "pads on the west side are out of order" $(FLOW_WORK)/floorplan_bad.log
 	grep -q "supply wire of VDD on TopMetal2 leaves the core ring toward u_pad_smp_data_i_3" $(FLOW_WORK)/floorplan_bad.log
 	grep -q "scan chains are not balanced to one flip-flop" $(FLOW_WORK)/floorplan_bad.log

@@ -75,6 +75,31 @@ foreach row [$block getRows] {
     fail "row [$row getName] enters the keep-out"
   }
 }
+# A standard cell's NWell reaches 0.24 um beyond its sides and 0.39 um beyond
+# its edge on the well's side, the top when it stands upright (R0, MY) and the
+# bottom when flipped (MX, R180).
+set well_x [expr {round(0.24 * $dbu)}]
+set well_y [expr {round(0.39 * $dbu)}]
+set wells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if {[$inst getOrient] in {R0 MY}} {
+    incr y1 $well_y
+  } else {
+    incr y0 -$well_y
+  }
+  if {[in_keepout [expr {[$box xMin] - $well_x}] $y0 [expr {[$box xMax] + $well_x}] $y1]} {
+    if {[incr wells] <= 5} {
+      fail "the NWell of instance [$inst getName] reaches into the keep-out"
+    }
+  }
+}
+if {$wells > 5} {
+  fail "the NWell of [expr {$wells - 5}] more instances reaches into the keep-out"
+}
 set low_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {

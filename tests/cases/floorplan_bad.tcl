@@ -1,6 +1,7 @@
-# A placed database with five planted faults, which check_floorplan must refuse:
+# A placed database with six planted faults, which check_floorplan must refuse:
 # a sample memory turned with its pins to the core edge, a cell moved into the
-# keep-out, two west pads swapped, a VDD strap from the core ring to a signal
+# keep-out, a second cell 0.12 um short of the keep-out's west edge, whose
+# NWell reaches into it, two west pads swapped, a VDD strap from the core ring to a signal
 # pad's rails, and the last two flip-flops of scan chain 0 moved to the end of chain 1.
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -14,12 +15,19 @@ $memory setPlacementStatus PLACED
 $memory setOrient R270
 $memory setLocation $x $y
 
+set moved {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isCore]} {
-    $inst setLocation [expr {[$core xMax] - 20000}] [expr {[$core yMax] - 20000}]
-    break
+    lappend moved $inst
+    if {[llength $moved] == 2} break
   }
 }
+lassign $moved inside beside
+$inside setLocation [expr {[$core xMax] - 20000}] [expr {[$core yMax] - 20000}]
+set side [expr {[$core dx] / 4}]
+set width [[$beside getBBox] getDX]
+$beside setOrient R0
+$beside setLocation [expr {[$core xMax] - $side - $width - 120}] [expr {[$core yMax] - $side + 20000}]
 
 set first [$block findInst u_pad_smp_data_i_0]
 set second [$block findInst u_pad_smp_data_i_1]
