@@ -20,6 +20,14 @@ proc ::eco_report {stage} {
 }
 eco_report before
 
+# The global router follows the repair, so that each net that it makes gets a
+# route guide. Nets made before the router's incremental mode starts in a later
+# session may get none, and the detailed router then leaves them open (run 23:
+# 13 of the 60 new nets).
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+log_cmd global_route -start_incremental
+
 proc ::connections {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -52,6 +60,7 @@ eco_report after
 # The cells are legalized and their nets routed in the shift session, which
 # reads this list. Pin swaps count too, since the routed wires still end on the
 # old pins.
+log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
 set fd [open $::env(RESULTS_DIR)/5_4_eco_func.txt w]
 foreach inst [$block getInsts] {

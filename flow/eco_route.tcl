@@ -119,6 +119,19 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $cleared wires removed"
 
+# Every signal net must have wires or a route guide before the detailed route,
+# or it stays open.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets have neither wires nor a route guide: [lrange $unguided 0 9]"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter 64 -verbose 1]
 log_cmd detailed_route {*}$route_args
