@@ -306,3 +306,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - \-
      - r22_eco_stage.rst
+   * - run 23, the ECO stage to sign-off (``make signoff`` in run 22's clean clone and build folder; stages to routing kept from run 22 by their input hashes)
+     - ``1ac03ff``
+     - GDS and one whole sign-off run with ``--record``, SIGNOFF FAIL (routing, lvs and parasitics on 13 unrouted ECO nets; electrical; slack open; antenna, drc and six electrical rows of run 21 to be removed); own checks below
+     - -0.315
+     - -8.59
+     - +0.035 (fast), met in every mode
+     - 0
+     - clean; no antenna net; LVS 13 opens
+     - 1.821
+     - r23_eco_opens.rst
