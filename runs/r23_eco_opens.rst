@@ -127,6 +127,29 @@ The own checks of ``make signoff`` ran on this run's netlist, database and strea
 
 The cells' NWell reaches 0.24 um beyond their sides (the kit's cell layouts), and the rows ended 0.12 um short of the keep-out's west edge (1942.08 against 1942.20 um), so every cell at a row's end put 0.12 um of well into the keep-out. Commit ``c264bf2`` ends those rows 0.24 um short of the edge, and also ends there each row whose top lies less than 0.39 um (the NWell's reach above a cell) below the keep-out; the floorplan check now refuses a cell whose well reaches into the keep-out. A side run of the floorplan, placement and global routing with the new rows at 6 threads passed the floorplan check at placement (utilization 53.74 %), and its repair at global routing ended at -0.595 ns against run 22's -0.998 ns at 8 threads; a whole run with the new rows has not been made.
 
+Own checks
+----------
+
+Each own check of ``make signoff`` passed on this run's results and refused its bad input; none printed ``make signoff: ... failed``:
+
+::
+
+    SCAN FLUSH PASS: 8 chains, 12409 flip-flops, 1616 shift cycles, 64 state snapshots
+    mbist_done_o rose at 235.8 us
+    BIST PASS: report of 51 bytes matches the model, every macro passed
+    RESET4 PASS
+    utilization 53.79 % (cells 1558455 um2, macros 774802 um2, core 2082.72 x 2082.78 um)
+    floorplan check passed
+    routed layer check passed: 105091 of 105146 signal and clock nets routed on Metal1 to Metal5, 42 port pins above Metal5, each the bond pad of a pad cell
+    KEEP-OUT PASS
+    CURRENT DENSITY PASS: every segment and via is within the allowed density
+    bist power: BIST 39.99 mW, sustained workload 42.79 mW
+    handoff: 22 files in build/handoff
+
+The routed layer check counts layers only: of the 55 nets without wires in its count, 42 are the pads' nets to their bond pads and 13 are this run's opens. The BIST's power splits into 25.05 mW of clocks, 9.07 mW of macros, 4.47 mW of registers and 1.31 mW of logic. The hand-off's pad order equals the committed one; its IR report reads 0.187 % for VDD and 0.218 % for VSS at 1.25 times the workload's power, and its current-density report a worst Metal1 rail at 31.4 % of its limit. The pad order, drop maps and integration notes in doc/ and runs/ stay those of the release run.
+
+``make signoff`` ended with status 2, from the sign-off run's failure, 4 h 43 min after it started; it was not a whole run from synthesis, since the stages to routing were kept from run 22.
+
 Not checked
 -----------
 

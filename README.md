@@ -32,10 +32,10 @@ Every figure below comes from run 23 unless the row names another run. Run 23 is
 | `core_clk` port skew in shift | the sign-off limit of 1.2 ns | 0.819 ns | run 23, `1ac03ff` |
 | Static IR drop per rail at the workload | at most 1.6 % (2 % at 1.25 times the power) | 0.174 % (2.09 mV), worst rail (VSS) | run 23, `1ac03ff` |
 | Workload power | recorded | 42.79 mW, sustained decoding after the power-on BIST, 28.29 mW of it in the clock network | run 23, `1ac03ff` |
-| BIST power | below the workload's | 39.99 mW (clocks 25.04, macros 9.07) against 42.77 mW | run 21 (`make signoff`'s BIST power run), `35b082b` |
+| BIST power | below the workload's | 39.99 mW (clocks 25.05, macros 9.07) against 42.79 mW | run 23 (`make signoff`'s BIST power run), `1ac03ff` |
 | DRC and LVS of the final GDS | clean | DRC clean; LVS 13 opens, the ECO stage's unrouted nets (open); no antenna net | run 23, `1ac03ff` |
-| BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,409 flip-flops flush | run 21, `35b082b` |
-| Four-state reset, keep-out, floorplan rules, routed layers, current density on the final design | pass | pass | run 21, `35b082b` |
+| BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,409 flip-flops flush | run 23, `1ac03ff` |
+| Four-state reset, keep-out, floorplan rules, routed layers, current density on the final design | pass | pass in run 23's own checks (floorplan rules on run 22's placement, 53.79 %); the keep-out check of `983e0d0`, which also reads the wells, fails run 23's stream on 41 NWell slivers (open) | run 23, `1ac03ff` |
 
 ## Status
 
