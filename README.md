@@ -62,7 +62,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs two sides in parallel. The simulation side runs the model's tests, regenerates the bench vectors into build/ and compares them with tests/cases/, runs every unit bench, runs `signoff run signoff/ofdmrx_chip.toml --only lock,design,bench,mutants`, the workload at ACS_UNITS 16 and 64, the four-state reset check on the RTL and the current-density script's own tests. The flow side runs synthesis, floorplan and placement, the floorplan and scan check with its refusal of a damaged copy, and `signoff run --early` on the placed database. It took 24 minutes on a clean checkout of commit `926e8c6` at 15 cores, beside a sign-off run, and runs the hand-off generators' refusal tests too.
+It runs two sides in parallel. The simulation side runs the model's tests, regenerates the bench vectors into build/ and compares them with tests/cases/, runs every unit bench, runs `signoff run signoff/ofdmrx_chip.toml --only lock,design,bench,mutants`, the workload at ACS_UNITS 16 and 64, the four-state reset check on the RTL and the current-density script's own tests. The flow side runs synthesis, floorplan and placement, the floorplan and scan check with its refusal of a damaged copy, and `signoff run --early` on the placed database. It took 62 minutes on a clean checkout of commit `5d028fe` with an empty home folder, beside a sign-off run and side runs of the flow, and runs the hand-off generators' refusal tests too.
 
 Other targets: `make vectors` regenerates tests/cases/ from model/gen_vectors.py, and `make synth`, `make floorplan` and `make place` run the flow stages in build/flow/. `make signoff` builds the chip from the committed files to GDS and then runs `signoff run signoff/ofdmrx_chip.toml` with every group, mode and corner, followed by the project's own checks on the final netlist, database and stream: scan flush through every chain, BIST, the four-state reset check, the floorplan rules, the routed layers (signal and clock wiring on Metal1 to Metal5, only bond pads above), the keep-out, the current density, and the BIST's power against the workload's from a second power analysis (`signoff/ofdmrx_chip_bist.toml`, over the power-on BIST of the same workload run). Run 21 took 2 hours 21 minutes to GDS, 55 minutes for the whole sign-off run and 3 hours 16 minutes to its verdict at 8 threads, before the own checks and the hand-off views. With the ECO stage the chain is longer: in run 22 the route stage ended 3 hours 42 minutes after the start, beside a CI run; in run 23 the ECO stage took 1 hour 42 minutes, the finishing stage and the stream 24 minutes, and the whole sign-off run 1 hour 55 minutes beside side runs of the flow, so a whole `make signoff` at 8 threads now takes about 6 to 7 hours. None of it is part of `make ci`, which now also runs the BIST power comparison on its own test inputs.
 
