@@ -104,7 +104,15 @@ Diagnosis
 
 **The opens.** The 13 open nets are outputs of cells that the ECO stage's functional repair added: 7 fanout buffers and one wire buffer of the 42 that the design-rule repair added, and 5 of the 18 hold buffers: 13 of the 60 new cells. In the database that the route session wrote, none of the 13 has a wire; in a trial on this run's databases, none of them had a route guide after the route session's incremental global route either, while the other 47 new nets had guides. The detailed router routes a net along its guides, so it left these 13 without a violation to report. The functional repair runs in a session of its own, before the route session starts the global router's incremental mode; its nets exist before that mode starts, and the route session marks them as changed by moving their cells, which was enough for 47 of them and not for these 13. Why these 13 was not found.
 
-A second trial ran the functional repair with the global router's incremental mode around it, as it is at global routing: all 60 new nets then had guides, the repair's figures were unchanged (-0.19 ns, TNS -3.71 ns, hold +0.05 ns), and the route session's incremental route left no signal net without wires or a guide. Commit ``5d028fe`` makes that change, and the route session now stops with an error before the detailed route when a signal net has neither wires nor a guide; on this run's functional database it stopped with the 13 nets named. The detailed route and sign-off after the change have not run.
+A second trial ran the functional repair with the global router's incremental mode around it, as it is at global routing: all 60 new nets then had guides, the repair's figures were unchanged (-0.19 ns, TNS -3.71 ns, hold +0.05 ns), and the route session's incremental route left no signal net without wires or a guide. Commit ``5d028fe`` makes that change, and the route session now stops with an error before the detailed route when a signal net has neither wires nor a guide; on this run's functional database it stopped with the 13 nets named. A trial of the route session up to the end of its first detailed route, on the functional database of the second trial, at 6 threads, routed to no violation in seven iterations (6321, 3509, 3361, 38, 2, 2, 0) and left no net with two or more cell pins without wires; the antenna check then found 14 nets, against 11 in this run, before the antenna rounds:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    trial5: 0 nets with two or more cell pins and no wire after the detailed route
+    [INFO ANT-0002] Found 14 net violations.
+
+The antenna rounds, the stream and sign-off after the change have not run.
 
 **Setup.** The ECO stage took the worst setup slack at slow from -1.228 to -0.315 ns and the TNS from -42.05 to -8.59 ns. The BIST report's data select reads -0.231 ns (one endpoint). What is left is in the FFT: the read select of ``u_delay3``'s ring (-0.315 ns, 16 endpoints), ``u_stage4`` (-0.271 ns) and ``u_multiply2`` (-0.255 ns, 10 endpoints), then the equalizer's output FIFO (about -0.09 ns). The repair's own estimate was -0.19 ns, so the legalization and route of the changed cells cost about 0.12 ns.
 
@@ -153,7 +161,7 @@ The routed layer check counts layers only: of the 55 nets without wires in its c
 Not checked
 -----------
 
-- The ECO stage's fix (``5d028fe``) was run up to the detailed route only; no routed result or sign-off with it exists.
+- The ECO stage's fix (``5d028fe``) was run through the route session's first detailed route only, in a trial at 6 threads; its antenna rounds, stream and sign-off have not run.
 - The rows ending short of the keep-out (``c264bf2``) were run to global routing only, at 6 threads rather than the pinned 8.
 - The 13 unrouted nets carry no wire in this run's timing, so setup and hold on their paths read better than a routed design would.
 - The release run (``signoff run --release``) was not made on this build.

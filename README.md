@@ -43,7 +43,7 @@ Closed in run 23 (runs/r23_eco_opens.rst): the antenna nets (none left after the
 
 Open, each in signoff/pending with its attempts:
 
-- Opens: 13 nets that the ECO stage's repair made (7 fanout buffers, one wire buffer and 5 hold buffers of its 60 new cells) got no route guide and no wire, so the routing check, LVS and the extraction fail on them. The repair ran in a session before the global router's incremental mode started. Commit `5d028fe` runs that mode through the repair, which gave every new net a guide on run 23's databases, and stops the route session if a net has neither wires nor a guide; its routed result has not been made.
+- Opens: 13 nets that the ECO stage's repair made (7 fanout buffers, one wire buffer and 5 hold buffers of its 60 new cells) got no route guide and no wire, so the routing check, LVS and the extraction fail on them. The repair ran in a session before the global router's incremental mode started. Commit `5d028fe` runs that mode through the repair, which gave every new net a guide on run 23's databases, and stops the route session if a net has neither wires nor a guide; a trial of its route session routed every net to no violation, but its antenna rounds, stream and sign-off have not run.
 - Setup at slow, -0.315 ns (83 endpoints): the FFT's `u_delay3` ring read select, `u_stage4` and `u_multiply2`, then the BIST report's data select (-0.231 ns) and the equalizer's output FIFO (about -0.09 ns). The shift output `mbist_done_o` misses by 0.085 ns.
 - 2 slew pins and 1 capacitance pin at slow, which the ECO stage's design-rule repair read and made no move on.
 - The keep-out: the stream has 41 slivers of NWell, 0.12 um wide, inside the keep-out's west edge, from cells at the rows' ends, whose well reaches 0.24 um beyond them. The keep-out check of `983e0d0` reads the well layers and fails run 23's stream (run by hand; the run's own check, of `1ac03ff`, passed it). Commit `c264bf2` ends the rows short of the keep-out by the well's reach and has the floorplan check refuse a well in it; it has been run to global routing only.
