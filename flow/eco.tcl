@@ -20,14 +20,58 @@ proc ::eco_report {stage} {
 }
 eco_report before
 
-# The global router follows the repair, so that each net that it makes gets a
-# route guide. Nets made before the router's incremental mode starts in a later
-# session may get none, and the detailed router then leaves them open (run 23:
-# 13 of the 60 new nets).
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
-log_cmd global_route -start_incremental
-
+# Delay lines. The setup repairs of the clock-tree and global-route stages can
+# grow a run of tens of single-fanout rebuffer cells on one net, packed within
+# a few microns (run 22: runs of 16 to 50). Routed, such runs were on the worst
+# setup paths at the slow corner in run 23 (the FFT's third delay line, its
+# second multiplier), with 2.5 to 5 ns of hold slack left through them. Runs of
+# three or more buffers in a row on a path that fails setup, each driving only
+# the next on a signal net (the clock path's buffers stay) and spaced less than
+# 20 um apart on average (a repeater chain on a long wire is spaced by
+# hundreds), are removed here, and the hold repair below puts back, on the
+# extracted nets, only the delay that hold needs.
+proc ::single_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { return 0 }
+      return [expr {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}]
+    }
+  }
+  return 0
+}
+proc ::packed {run} {
+  set xs {}
+  set ys {}
+  foreach inst $run {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span < 20000 * ([llength $run] - 1)}]
+}
+proc ::delay_lines {slack_limit} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $slack_limit \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+    set run {}
+    foreach pin [concat [[$path_end path] pins] {{}}] {
+      if {$pin ne {} && ![$pin is_driver]} continue
+      set inst [expr {$pin eq {} || [$pin is_top_level_port] ? "NULL" : [sta::sta_to_db_inst [$pin instance]]}]
+      if {$inst ne "NULL" && [[[$pin instance] liberty_cell] is_buffer] && [single_load $inst]} {
+        lappend run $inst
+        continue
+      }
+      if {[llength $run] >= 3 && [packed $run]} {
+        foreach buffer $run { dict set found [$buffer getName] $buffer }
+      }
+      set run {}
+    }
+  }
+  return [dict values $found]
+}
 proc ::connections {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -43,12 +87,94 @@ foreach inst [$block getInsts] {
   dict set nets [$inst getName] [connections $inst]
 }
 
+set lines [delay_lines 0.05]
+puts "eco: [llength $lines] buffers in delay lines on paths that fail setup"
+# The lines go before the router's incremental mode starts. In that mode the
+# router follows each removal on the routes that it loaded and fails where a
+# merged net's route misses the new pin (GRT-0703). A merged net keeps the
+# guides of one of its pieces, and the detailed router extends them to the
+# pins that they miss.
+if {[llength $lines]} {
+  # remove_buffers with no instance found takes every buffer of the design
+  set names [lmap inst $lines { $inst getName }]
+  if {[llength [get_cells $names]] != [llength $lines]} {
+    error "eco: [llength [get_cells $names]] of the [llength $lines] delay-line buffers found by name"
+  }
+  set before [llength [$block getInsts]]
+  log_cmd remove_buffers {*}$names
+  set taken [expr {$before - [llength [$block getInsts]]}]
+  if {$taken != [llength $lines]} {
+    error "eco: remove_buffers took $taken cells, not [llength $lines]"
+  }
+  eco_report unchained
+}
+
+# The global router follows the repair, so that each net that it makes gets a
+# route guide. Nets made before the router's incremental mode starts in a later
+# session may get none, and the detailed router then leaves them open (run 23:
+# 13 of the 60 new nets).
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+log_cmd global_route -start_incremental
+
 # design rules with the test-mode case lifted, as at placement and after the tree
 unset_case_analysis [get_ports test_mode_i]
 unset_case_analysis [get_pins u_pad_test_mode_i/p2c]
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports test_mode_i]
 set_case_analysis 0 [get_pins u_pad_test_mode_i/p2c]
+
+# Design rules on the extracted nets. repair_design judges a net by its
+# placement estimate and so passes nets whose extraction still breaks a limit
+# (run 23: _258644_/Y at 2.64 ns against 2.51 and place41552/X at 308 fF
+# against 300, slow corner, every mode, untouched by the repair). The driver of
+# each such net takes the next size if it is a buffer or an inverter; any
+# other driver gets a buffer that takes over its net's loads. Pad pins are left
+# to the pad cells' own limits.
+proc ::drv_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc ::drv_drivers {block} {
+  set drivers [dict create]
+  foreach name [drv_violators] {
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for the pin $name" }
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] $net] }
+    }
+  }
+  return [dict values $drivers]
+}
+set drv_fixed 0
+foreach pair [drv_drivers $block] {
+  lassign $pair inst net
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size < 16} {
+    set larger [lindex {1 2 4 8 16} [expr {[lsearch {1 2 4 8 16} $size] + 1}]]
+    log_cmd replace_cell [$inst getName] sg13g2_${kind}_$larger
+  } else {
+    lassign [$inst getLocation] x y
+    # without a name the command crashes in the name maker
+    log_cmd insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_drv$drv_fixed -net_name eco_drv_net$drv_fixed
+  }
+  incr drv_fixed
+}
+puts "eco: $drv_fixed drivers of extracted nets over a slew or capacitance limit changed"
 
 # Setup is repaired by sizing and pin swaps only. New buffers on the
 # extracted nets came in chains of rebuffer cells (run 19).
