@@ -147,7 +147,11 @@ proc ::drv_drivers {block} {
   set drivers [dict create]
   foreach name [drv_violators] {
     set cut [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    # the report prints names plain; the database keeps / [ ] of a flat
+    # name escaped (run 24: u_core/u_smp_mem1/dout[12]$_DFF_PN0_)
+    set plain [string range $name 0 [expr {$cut - 1}]]
+    set inst [$block findInst $plain]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {/ \\/ [ \\[ ] \\]} $plain]] }
     if {$inst eq "NULL"} { error "eco: no instance for the pin $name" }
     if {[[$inst getMaster] getType] ne "CORE"} continue
     set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
