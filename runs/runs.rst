@@ -316,3 +316,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - clean; no antenna net; LVS 13 opens
      - 1.821
      - r23_eco_opens.rst
+   * - run 24, ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12`` from a clean clone of ``1a1a224``, moved to ``9d93e68`` during the route stage and to ``5f7b4fd`` after its ECO stage stopped on a name lookup
+     - ``5f7b4fd``
+     - the ECO stage's route session when the record was written; no stream or sign-off yet
+     - -0.15 (the ECO repair's own figure on extracted parasitics, before legalization and route)
+     - -4.71 (same)
+     - +0.05 (same)
+     - 0
+     - \-
+     - \-
+     - r24_delay_lines.rst

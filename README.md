@@ -8,11 +8,11 @@ The picture is the final database of run 23 (run record runs/r23_eco_opens.rst, 
 
 ## Release 1.0
 
-Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss of that run stood in signoff/pending with its figure, cause and the attempts made, and the list now holds the misses of run 23. At the release, setup had had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The pad order, the drop maps and the integration notes' figures are those of the release run; run 21's `make handoff` gave the same pad order. The commits after `92dbd0f` add its records, the denser front-end fill near the keep-out, the clock trees balanced at global routing (run 18), the scan enable in the shift hold repair at global routing, a faster bench, an ECO stage that was run in the chain once (run 19) and is not taken, the twiddle multipliers' register cut with margins and clock-pin buffers at global routing (run 21, the latest whole `make signoff`), the ECO stage in the chain of `make signoff` with a denser fill near the keep-out (`bcd411f`; run 22 ran it and run 23 finished it), a keep-out check that reads the wells and implants (`983e0d0`), rows that keep the cells' wells out of the keep-out (`c264bf2`), and route guides for the ECO stage's new nets (`5d028fe`).
+Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss of that run stood in signoff/pending with its figure, cause and the attempts made, and the list now holds the misses of run 23. At the release, setup had had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The pad order, the drop maps and the integration notes' figures are those of the release run; run 21's `make handoff` gave the same pad order. The commits after `92dbd0f` add its records, the denser front-end fill near the keep-out, the clock trees balanced at global routing (run 18), the scan enable in the shift hold repair at global routing, a faster bench, an ECO stage that was run in the chain once (run 19) and is not taken, the twiddle multipliers' register cut with margins and clock-pin buffers at global routing (run 21, the latest whole `make signoff`), the ECO stage in the chain of `make signoff` with a denser fill near the keep-out (`bcd411f`; run 22 ran it and run 23 finished it), a keep-out check that reads the wells and implants (`983e0d0`), rows that keep the cells' wells out of the keep-out (`c264bf2`), route guides for the ECO stage's new nets (`5d028fe`), and an ECO stage that removes delay lines of packed buffers from the paths that fail setup and changes the drivers of extracted nets over a slew or capacitance limit (`9d93e68`, `5f7b4fd`; run 24).
 
 ## Targets and results
 
-Every figure below comes from run 23 unless the row names another run. Run 23 is `make signoff NUM_CORES=8` in the clean clone and build folder of run 22 (commit `bcd411f`, an empty build folder at its start), moved to `1ac03ff`, whose later commits change records only. The stages to routing were kept from run 22 by the hashes of their inputs, and the ECO stage, the stream, one whole sign-off run and the own checks ran again (runs/r23_eco_opens.rst). The commits after `1ac03ff` change the flow and checks in three places, none of them yet in a whole run: the keep-out check reads the wells and implants (`983e0d0`), the rows end short of the keep-out by the cells' well (`c264bf2`), and the ECO stage gives its new nets route guides (`5d028fe`). Run 21's figures are in runs/r21_multiplier_cut.rst and the release run's in runs/r15_release.rst.
+Every figure below comes from run 23 unless the row names another run. Run 23 is `make signoff NUM_CORES=8` in the clean clone and build folder of run 22 (commit `bcd411f`, an empty build folder at its start), moved to `1ac03ff`, whose later commits change records only. The stages to routing were kept from run 22 by the hashes of their inputs, and the ECO stage, the stream, one whole sign-off run and the own checks ran again (runs/r23_eco_opens.rst). Run 24 (runs/r24_delay_lines.rst), the first whole `make signoff` after them, had reached its ECO stage's route session when this was written; its figures are not in the table. The commits after `1ac03ff` change the flow and checks in four places, none of them yet in a finished run: the keep-out check reads the wells and implants (`983e0d0`), the rows end short of the keep-out by the cells' well (`c264bf2`), the ECO stage gives its new nets route guides (`5d028fe`), and it removes delay lines from the paths that fail setup and changes the drivers of extracted nets over a slew or capacitance limit (`9d93e68`, `5f7b4fd`). Run 21's figures are in runs/r21_multiplier_cut.rst and the release run's in runs/r15_release.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,8 +44,8 @@ Closed in run 23 (runs/r23_eco_opens.rst): the antenna nets (none left after the
 Open, each in signoff/pending with its attempts:
 
 - Opens: 13 nets that the ECO stage's repair made (7 fanout buffers, one wire buffer and 5 hold buffers of its 60 new cells) got no route guide and no wire, so the routing check, LVS and the extraction fail on them. The repair ran in a session before the global router's incremental mode started. Commit `5d028fe` runs that mode through the repair, which gave every new net a guide on run 23's databases, and stops the route session if a net has neither wires nor a guide; a trial of its route session routed every net to no violation, but its antenna rounds, stream and sign-off have not run.
-- Setup at slow, -0.315 ns (83 endpoints): the FFT's `u_delay3` ring read select, `u_stage4` and `u_multiply2`, then the BIST report's data select (-0.231 ns) and the equalizer's output FIFO (about -0.09 ns). The shift output `mbist_done_o` misses by 0.085 ns.
-- 2 slew pins and 1 capacitance pin at slow, which the ECO stage's design-rule repair read and made no move on.
+- Setup at slow, -0.315 ns (83 endpoints): the FFT's `u_delay3` ring read select, `u_stage4` and `u_multiply2`, then the BIST report's data select (-0.231 ns) and the equalizer's output FIFO (about -0.09 ns). The worst of these paths ran through delay lines, runs of 16 to 50 single-fanout rebuffer cells within a few microns from the setup repairs of the clock-tree and global-route stages (38 of them, about 4 ns at slow, on the `u_delay3` path, with 5 ns of hold slack through them). The ECO stage of `9d93e68` removes them before its repair; on run 23's databases its own estimate went from -0.19 to -0.13 ns, and in run 24 from -1.11 to -0.15 ns, with the FFT's `u_stage4` adder and the equalizer's output FIFO left (runs/r24_delay_lines.rst). The repairs that make the lines are not changed yet. The shift output `mbist_done_o` misses by 0.085 ns.
+- 2 slew pins and 1 capacitance pin at slow, which the ECO stage's design-rule repair read and made no move on; it judges each net by its placement estimate, the likely reason. The ECO stage of `9d93e68` sizes up or buffers the driver of each extracted net still over a limit, which left none over off the pads on run 23's databases and in run 24's functional session; no sign-off has run on it yet.
 - The keep-out: the stream has 41 slivers of NWell, 0.12 um wide, inside the keep-out's west edge, from cells at the rows' ends, whose well reaches 0.24 um beyond them. The keep-out check of `983e0d0` reads the well layers and fails run 23's stream (run by hand; the run's own check, of `1ac03ff`, passed it). Commit `c264bf2` ends the rows short of the keep-out by the well's reach and has the floorplan check refuse a well in it; it has been run to global routing only.
 - The bench's runs took 163 s in run 23 beside side runs of the flow, and 56.6 s beside the flow in run 21, against the command's 40 s guideline.
 - Workload power is 42.79 mW with the balance and clock-pin buffers. The BIST draws less (see the table).
