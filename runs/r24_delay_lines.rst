@@ -86,4 +86,72 @@ Run 24 to the ECO stage
      - 05:03
      - before -0.58 ns, after its sizing -0.14 ns (run 23: -0.73 to +0.12 ns), hold +0.05 ns; 1,315 nets touched, every signal net with wires or a guide; detailed route started
 
-The detailed route's end, the antenna rounds, the stream, the sign-off run and the own checks of run 24 were still to come when this record was written; their figures go into the next record.
+Run 24 from the ECO route to its own checks
+-------------------------------------------
+
+The rest of run 24 ran on ``5f7b4fd`` with the same settings; the figures below are from its log and from the sign-off run's ``report.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (12 threads)
+     - Ended
+     - Figures
+   * - ECO route session: first detailed route
+     - 05:38
+     - 7,619 to 0 violations in 8 iterations (35 min); 18 antenna nets, 40 diodes
+   * - ECO route session: antenna rounds
+     - 06:12
+     - 1,608 to 0 violations (20 min), 1 antenna net, 1 diode; 56 to 0 violations (15 min), no antenna net
+   * - Finish and stream, fill and seal ring
+     - 06:32
+     - ``6_final.gds``
+   * - ``signoff run signoff/ofdmrx_chip.toml --record`` (12 jobs)
+     - 07:44
+     - SIGNOFF FAIL: 23 groups passed; routing, lvs, parasitics, slack and electrical failed (below)
+   * - BIST power, own checks, hand-off views
+     - 08:09
+     - every own check passed and refused its bad inputs; 22 hand-off files
+
+Sign-off
+--------
+
+The failed groups, from the tool's summary:
+
+- routing, lvs, parasitics (three corners), electrical (slew and capacitance in func, shift and mbist at slow) and slack (output setup in shift at slow) each failed only with "nothing fails under the pending row ... remove the row": the 13 open nets of run 23, its two slew pins, its capacitance pin and its 0.085 ns output miss are gone. Routing found no open net, LVS matched (26 of 27 items; the 27th is the stale row) and every loaded net has parasitics.
+- ``setup/func/slow_1p08V_125C`` and ``setup/mbist/slow_1p08V_125C``: -0.2267 ns, ``u_eq/m_scale[0]`` to ``u_eq/out_fifo[1]``, 103 of 39,047 endpoints, TNS -11.76 ns (run 23: -0.315 ns, 83 endpoints, TNS -8.59 ns). By endpoint group: the equalizer's ``out_fifo`` from ``m_scale`` (-0.227 ns, 60 endpoints), the Viterbi ACS unit's ``g_second_bank`` registers (-0.197 ns, 14), its ``path_metric`` (-0.145 ns), the Viterbi ``cm_wdata`` (-0.144 ns), four clock-gate enables (``_293210_`` to ``_293213_``, down to -0.136 ns), the metric bank (-0.112 ns), ``u_multiply2/lower_product`` (-0.072 ns) and ``u_fe_timing/blank_pulse`` (-0.045 ns). The FFT's delay-line read select, run 23's worst path, no longer fails.
+
+The worst path's data part is 6.95 ns of logic from 4.67 to 11.62 ns, with four single-fanout buffers on it (``rebuffer50348``, ``rebuffer50328``, ``rebuffer50314`` and ``rebuffer53353``, 0.14 to 0.19 ns each); its capture clock, behind the equalizer's output clock gate, arrives 0.38 ns before the launch clock behind ``u_gate_m`` (0.17 ns of it given back as reconvergence pessimism). The ECO stage's own estimate was -0.15 ns, TNS -4.71 ns, so the legalization and the route of the changed cells cost about 0.08 ns.
+
+.. list-table:: Run 24, sign-off timing (ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Removal
+   * - func and mbist, slow
+     - -0.227 (TNS -11.76)
+     - +0.053
+     - +1.043
+   * - func and mbist, typical
+     - +2.648
+     - +0.101
+     - +0.654
+   * - func and mbist, fast
+     - +4.233
+     - +0.047
+     - +0.410
+   * - shift, slow / typical / fast
+     - +0.107 / +4.461 / +6.704
+     - +0.053 / +0.101 / +0.047
+     - +0.727 / +0.953 / +1.055
+
+Recovery is +1.045 ns or more everywhere. Other figures: clock-pin slew 143.3 ps at typical, core_clk port skew 0.671 ns in shift, IR drop 0.162 % (1.945 mV), workload power 42.84 mW (clock network 28.40 mW), power-on BIST 40.16 mW (clocks 25.22, macros 9.07, registers 4.45, logic 1.32 mW), 105,973 placed cells, cell area 1.8237 mm2, utilisation 59.9 % by the tool's figure, DRC clean (3,629 s), no antenna net.
+
+Own checks
+----------
+
+Scan flush (8 chains, 12,409 flip-flops, 1,616 shift cycles), the netlist BIST run (report of 51 bytes as the model's, every macro passed), the four-state reset check, the floorplan check, the routed-layer check (105,226 of 105,268 signal and clock nets on Metal1 to Metal5, 42 bond-pad pins above), the keep-out check, the current-density check and the BIST power check (40.16 mW against 42.84 mW) passed, and each refused its bad inputs. The drop maps read 1.945 mV on VDD (13 feed points) and 1.944 mV on VSS (10 feed points).
+
+Not done in run 24: the release run (``--release``) and the stricter antenna deck; the sign-off's figures above are its own, not checked by another tool.

@@ -318,11 +318,11 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r23_eco_opens.rst
    * - run 24, ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12`` from a clean clone of ``1a1a224``, moved to ``9d93e68`` during the route stage and to ``5f7b4fd`` after its ECO stage stopped on a name lookup
      - ``5f7b4fd``
-     - the ECO stage's route session when the record was written; no stream or sign-off yet
-     - -0.15 (the ECO repair's own figure on extracted parasitics, before legalization and route)
-     - -4.71 (same)
-     - +0.05 (same)
+     - GDS and one whole sign-off run with ``--record``, SIGNOFF FAIL (slack: setup in func and mbist at slow; routing, lvs, parasitics, electrical and one slack row failed only as stale pending rows, nothing under them); every own check passed
+     - -0.227 (103 endpoints; the ECO repair's own figure was -0.15)
+     - -11.76
+     - +0.047 (fast), met in every mode
      - 0
-     - \-
-     - \-
+     - clean; no antenna net; LVS matched
+     - 1.824
      - r24_delay_lines.rst
