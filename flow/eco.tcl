@@ -30,6 +30,15 @@ eco_report before
 # 20 um apart on average (a repeater chain on a long wire is spaced by
 # hundreds), are removed here, and the hold repair below puts back, on the
 # extracted nets, only the delay that hold needs.
+# Shorter runs, down to one buffer, go too where the run's driver, its buffers
+# and its load lie within 20 um per buffer plus 20 um: such a buffer isolates
+# no wire, and a single-fanout buffer on a failing path sits on the branch
+# that its own insertion judged not critical. Run 24's worst path at sign-off
+# (u_eq/m_scale[0] to out_fifo[1], -0.227 ns) carried four single-fanout
+# buffers of 0.14 to 0.19 ns each; in a trial on run 24's databases the
+# removal with these rules took the repair's own estimate from -0.15 to
+# -0.04 ns. The repair's own buffer removal cannot serve instead: within
+# the router's incremental mode it fails with GRT-0703, as remove_buffers does.
 proc ::single_load {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -57,6 +66,7 @@ proc ::delay_lines {slack_limit} {
   foreach path_end [find_timing_paths -path_delay max -slack_max $slack_limit \
                       -group_path_count 10000 -endpoint_path_count 1] {
     set run {}
+    set driver NULL
     foreach pin [concat [[$path_end path] pins] {{}}] {
       if {$pin ne {} && ![$pin is_driver]} continue
       set inst [expr {$pin eq {} || [$pin is_top_level_port] ? "NULL" : [sta::sta_to_db_inst [$pin instance]]}]
@@ -64,10 +74,14 @@ proc ::delay_lines {slack_limit} {
         lappend run $inst
         continue
       }
-      if {[llength $run] >= 3 && [packed $run]} {
+      # $inst is the load of the run's last buffer
+      if {[llength $run] >= 3 && [packed $run]
+          || [llength $run] >= 1 && $driver ne "NULL" && $inst ne "NULL"
+             && [packed [concat [list $driver] $run [list $inst]]]} {
         foreach buffer $run { dict set found [$buffer getName] $buffer }
       }
       set run {}
+      set driver $inst
     }
   }
   return [dict values $found]
@@ -87,14 +101,11 @@ foreach inst [$block getInsts] {
   dict set nets [$inst getName] [connections $inst]
 }
 
-set lines [delay_lines 0.05]
-puts "eco: [llength $lines] buffers in delay lines on paths that fail setup"
-# The lines go before the router's incremental mode starts. In that mode the
-# router follows each removal on the routes that it loaded and fails where a
-# merged net's route misses the new pin (GRT-0703). A merged net keeps the
-# guides of one of its pieces, and the detailed router extends them to the
-# pins that they miss.
-if {[llength $lines]} {
+proc ::remove_lines {round} {
+  set block [ord::get_db_block]
+  set lines [delay_lines 0.05]
+  puts "eco: [llength $lines] buffers in delay lines on paths that fail setup (round $round)"
+  if {![llength $lines]} { return 0 }
   # remove_buffers with no instance found takes every buffer of the design
   set names [lmap inst $lines { $inst getName }]
   if {[llength [get_cells $names]] != [llength $lines]} {
@@ -106,8 +117,15 @@ if {[llength $lines]} {
   if {$taken != [llength $lines]} {
     error "eco: remove_buffers took $taken cells, not [llength $lines]"
   }
-  eco_report unchained
+  eco_report "unchained (round $round)"
+  return $taken
 }
+# The lines go before the router's incremental mode starts. In that mode the
+# router follows each removal on the routes that it loaded and fails where a
+# merged net's route misses the new pin (GRT-0703). A merged net keeps the
+# guides of one of its pieces, and the detailed router extends them to the
+# pins that they miss.
+remove_lines 1
 
 # The global router follows the repair, so that each net that it makes gets a
 # route guide. Nets made before the router's incremental mode starts in a later
@@ -182,8 +200,25 @@ puts "eco: $drv_fixed drivers of extracted nets over a slew or capacitance limit
 
 # Setup is repaired by sizing and pin swaps only. New buffers on the
 # extracted nets came in chains of rebuffer cells (run 19).
-log_cmd repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -max_iterations 2000 -verbose
+proc ::repair_setup {} {
+  log_cmd repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -max_iterations 2000 -verbose
+}
+repair_setup
+# The sizing changes which paths fail, and new ones run through buffers of the
+# same kind (a trial on run 24's databases: 89 buffers before the first
+# repair, 27 after it, -0.04 to -0.01 ns by the second removal alone; four
+# rounds, 123 buffers in all, ended at +0.04 ns with 7 hold buffers). Up to
+# three more rounds end the router's incremental mode, remove what the failing
+# paths now carry, and size again.
+for {set round 2} {$round <= 4} {incr round} {
+  eco_report "repair (round [expr {$round - 1}])"
+  log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion
+  set taken [remove_lines $round]
+  log_cmd global_route -start_incremental
+  if {!$taken} break
+  repair_setup
+}
 log_cmd repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
 eco_report after
 
