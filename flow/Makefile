@@ -46,7 +46,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts cts_repair grt route eco finish gds check_floorplan check_floorplan_bad power_sources core_area \
+.PHONY: synth floorplan place cts cts_repair grt route eco eco2 finish gds check_floorplan check_floorplan_bad power_sources core_area \
   correlate
 
 synth:
@@ -94,10 +94,35 @@ eco: route
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route)
 
+# A second pass of the same three sessions on the first pass's routed database.
+# The first pass reroutes the nets of every cell that it changed, and those
+# routes cost setup that its estimate did not see (run 24: -0.15 ns in the
+# repair's own figure, -0.227 ns at sign-off on the same endpoint, with the
+# flow's extraction and sign-off's agreeing on that database to 1 ps). The
+# second pass reads them extracted. It runs as the flow variant eco2, so the
+# scripts read and write the same file names in a folder of their own; its
+# input is a copy of the first pass's result, renewed whenever the first
+# pass's hash changes, and its 5_route.odb replaces the first pass's for the
+# stages after it.
+ECO2 = $(FLOW_WORK)/results/ihp-sg13g2/ofdmrx_chip/eco2
+eco2: eco
+	$(call run_stage,eco2,5_route.odb,$(ECO_INPUTS),eco,openroad -version, \
+	  mkdir -p $(ECO2) && \
+	  { cmp -s $(RESULTS)/eco.sha256 $(ECO2)/input.sha256 || \
+	    { cp $(RESULTS)/5_route.odb $(ECO2)/5_3_fillcell.odb && cp $(RESULTS)/eco.sha256 $(ECO2)/input.sha256; }; } && \
+	  cp $(RESULTS)/5_route.sdc $(RESULTS)/shift.sdc $(RESULTS)/clock_period.txt $(ECO2)/ && \
+	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  grep -q '^\*C_UNIT 1 PF$$' $(ECO2)/5_4_eco.spef && \
+	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO2)/5_4_eco.spef > $(ECO2)/5_4_eco_slow.spef && \
+	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(ECO2)/5_4_eco.spef > $(ECO2)/5_4_eco_fast.spef && \
+	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route && \
+	  cp $(ECO2)/5_route.odb $(RESULTS)/5_route.odb)
+
 # The metal fill is taken out of the keep-out before the final database is
 # written. The hook is named here, beside the stage that runs it.
-finish: eco
-	$(call run_stage,finish,6_final.odb,$(FINISH_INPUTS),eco,openroad -version, \
+finish: eco2
+	$(call run_stage,finish,6_final.odb,$(FINISH_INPUTS),eco2,openroad -version, \
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/keepout_fill.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 # The seal ring joins the merged stream as a cell of its own. The front-end fill
