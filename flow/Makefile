@@ -106,11 +106,12 @@ eco: route
 # stages after it.
 ECO2 = $(FLOW_WORK)/results/ihp-sg13g2/ofdmrx_chip/eco2
 eco2: eco
-	$(call run_stage,eco2,5_route.odb,$(ECO_INPUTS),eco,openroad -version, \
+	$(call run_stage,eco2,5_route.odb,$(ECO_INPUTS) $(FLOW_DIR)/eco2_prepare.tcl,eco,openroad -version, \
 	  mkdir -p $(ECO2) && \
 	  { cmp -s $(RESULTS)/eco.sha256 $(ECO2)/input.sha256 || \
 	    { cp $(RESULTS)/5_route.odb $(ECO2)/5_3_fillcell.odb && cp $(RESULTS)/eco.sha256 $(ECO2)/input.sha256; }; } && \
 	  cp $(RESULTS)/5_route.sdc $(RESULTS)/shift.sdc $(RESULTS)/clock_period.txt $(ECO2)/ && \
+	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco2_prepare.tcl RUN_LOG_NAME_STEM=5_4_eco_prepare && \
 	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  grep -q '^\*C_UNIT 1 PF$$' $(ECO2)/5_4_eco.spef && \
 	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO2)/5_4_eco.spef > $(ECO2)/5_4_eco_slow.spef && \
