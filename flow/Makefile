@@ -23,7 +23,7 @@ CTS_INPUTS = $(FLOW_DIR)/clock_macros.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/sdc/
 CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts_design.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/sdc/shift.sdc $(FLOW_DIR)/config.mk
 GRT_INPUTS = $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/global_route_antennas.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/config.mk
 ROUTE_INPUTS = $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/config.mk
-ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/keepout.tcl \
+ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_keep.py $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/keepout.tcl \
   $(FLOW_DIR)/sdc/shift.sdc $(FLOW_DIR)/config.mk
 FINISH_INPUTS = $(FLOW_DIR)/keepout_fill.tcl $(FLOW_DIR)/config.mk
 GDS_INPUTS = $(FLOW_DIR)/seal_ring.sh $(FLOW_DIR)/front_fill.py $(FLOW_DIR)/metal_fill.py $(FLOW_DIR)/config.mk
@@ -106,12 +106,11 @@ eco: route
 # stages after it.
 ECO2 = $(FLOW_WORK)/results/ihp-sg13g2/ofdmrx_chip/eco2
 eco2: eco
-	$(call run_stage,eco2,5_route.odb,$(ECO_INPUTS) $(FLOW_DIR)/eco2_prepare.tcl,eco,openroad -version, \
+	$(call run_stage,eco2,5_route.odb,$(ECO_INPUTS),eco,openroad -version, \
 	  mkdir -p $(ECO2) && \
 	  { cmp -s $(RESULTS)/eco.sha256 $(ECO2)/input.sha256 || \
 	    { cp $(RESULTS)/5_route.odb $(ECO2)/5_3_fillcell.odb && cp $(RESULTS)/eco.sha256 $(ECO2)/input.sha256; }; } && \
 	  cp $(RESULTS)/5_route.sdc $(RESULTS)/shift.sdc $(RESULTS)/clock_period.txt $(ECO2)/ && \
-	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco2_prepare.tcl RUN_LOG_NAME_STEM=5_4_eco_prepare && \
 	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  grep -q '^\*C_UNIT 1 PF$$' $(ECO2)/5_4_eco.spef && \
 	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO2)/5_4_eco.spef > $(ECO2)/5_4_eco_slow.spef && \

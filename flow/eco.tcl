@@ -204,20 +204,50 @@ proc ::repair_setup {} {
   log_cmd repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -max_iterations 2000 -verbose
 }
-repair_setup
+
+# The resizer estimates the nets of every cell that it sizes from placement,
+# which on one decoder path of run 25 read 0.38 ns better than the extraction,
+# so the repair saw +0.04 ns where the route gave -0.19 ns. After each sizing
+# the extraction is read again for every net whose pins have not changed; nets
+# on new cells and on cells with changed connections keep the estimate.
+set ::spef_keep [file join [file dirname [info script]] spef_keep.py]
+proc ::reread_spef {} {
+  set block [ord::get_db_block]
+  set dirty [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::nets $name] eq [connections $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { dict set dirty [$net getName] 1 }
+    }
+  }
+  set fd [open $::env(RESULTS_DIR)/5_4_eco_dirty.txt w]
+  puts $fd [join [dict keys $dirty] \n]
+  close $fd
+  foreach corner {slow fast} {
+    set kept $::env(RESULTS_DIR)/5_4_eco_${corner}_kept.spef
+    puts [exec python3 $::spef_keep $::env(RESULTS_DIR)/5_4_eco_$corner.spef $kept $::env(RESULTS_DIR)/5_4_eco_dirty.txt]
+    log_cmd read_spef -corner $corner $kept
+  }
+  puts "eco: extraction read again, [dict size $dirty] nets left estimated"
+}
+
 # The sizing changes which paths fail, and new ones run through buffers of the
 # same kind (a trial on run 24's databases: 89 buffers before the first
-# repair, 27 after it, -0.04 to -0.01 ns by the second removal alone; four
-# rounds, 123 buffers in all, ended at +0.04 ns with 7 hold buffers). Up to
+# repair, 27 after it, -0.04 to -0.01 ns by the second removal alone). Up to
 # three more rounds end the router's incremental mode, remove what the failing
-# paths now carry, and size again.
+# paths now carry, and size again from the extraction read anew.
+repair_setup
+reread_spef
 for {set round 2} {$round <= 4} {incr round} {
   eco_report "repair (round [expr {$round - 1}])"
+  if {[sta::worst_slack -max] >= 0.05} break
   log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion
-  set taken [remove_lines $round]
+  remove_lines $round
   log_cmd global_route -start_incremental
-  if {!$taken} break
   repair_setup
+  reread_spef
 }
 log_cmd repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
 eco_report after

@@ -6,14 +6,6 @@ set_propagated_clock [all_clocks]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
 
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-}
-puts "eco: shift before"
-report_worst_slack -max
-report_worst_slack -min
-
 # cells that the functional session changed
 set changed [dict create]
 set fd [open $::env(RESULTS_DIR)/5_4_eco_func.txt]
@@ -58,13 +50,28 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 log_cmd global_route -start_incremental
 
 # The functional session's cells are nudged so that the incremental route
-# counts their nets as changed.
+# counts their nets as changed. A pass on a routed database meets FIRM antenna
+# diodes among them (a diode on a merged net), which cannot move (ODB-0359).
 foreach name [dict keys $changed] {
   set inst [$block findInst $name]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + 480}] $y
   $inst setLocation $x $y
+  $inst setPlacementStatus $status
 }
+
+# The parasitics follow the nudge, which leaves their nets' estimates invalid,
+# and a repair then stops at once on them (EST-0104) unless an earlier repair
+# has brought them up to date.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+}
+puts "eco: shift before"
+report_worst_slack -max
+report_worst_slack -min
 
 # scan shift, with the tester outputs timed from core_clk
 log_cmd repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
