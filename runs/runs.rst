@@ -326,3 +326,33 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - clean; no antenna net; LVS matched
      - 1.824
      - r24_delay_lines.rst
+   * - run 25, ``make signoff`` with run 24's settings in its clone and build folder, moved to ``3d20d76``; stages to routing kept by their hashes
+     - ``3d20d76``
+     - the ECO stage; stopped before the stream, since the flow's own extraction of its routed database read a setup miss
+     - -0.19 (own extraction of the routed database; the repair's own figure was +0.04)
+     - -1.52 (same)
+     - +0.05 (the repair's own figure)
+     - 0
+     - \-
+     - \-
+     - r25_buffer_rounds.rst
+   * - run 26, the same clone moved to ``63b19c3`` and ``c6f6cb7``; stages to the first ECO pass kept
+     - ``c6f6cb7``
+     - the second ECO pass's route session, stopped by ``ODB-0359`` and then ``EST-0104``
+     - -0.03 (the second pass's repair, its own figure)
+     - -0.06 (same)
+     - +0.05 (same)
+     - 0
+     - \-
+     - \-
+     - r25_buffer_rounds.rst
+   * - run 27, the same clone moved to ``d9fe0a9``; stages to routing kept
+     - ``d9fe0a9``
+     - the first ECO pass's route session when this record was written
+     - +0.05 (the first pass's repair with the extraction read again, its own figure)
+     - 0 (same)
+     - +0.05 (same)
+     - 0
+     - \-
+     - \-
+     - r25_buffer_rounds.rst
