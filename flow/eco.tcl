@@ -209,7 +209,7 @@ proc ::repair_setup {} {
 # which on one decoder path of run 25 read 0.38 ns better than the extraction,
 # so the repair saw +0.04 ns where the route gave -0.19 ns. After each sizing
 # the extraction is read again for every net whose pins have not changed; nets
-# on new cells and on cells with changed connections keep the estimate.
+# on new cells and on cells with changed connections are estimated again.
 set ::spef_keep [file join [file dirname [info script]] spef_keep.py]
 proc ::reread_spef {} {
   set block [ord::get_db_block]
@@ -230,7 +230,14 @@ proc ::reread_spef {} {
     puts [exec python3 $::spef_keep $::env(RESULTS_DIR)/5_4_eco_$corner.spef $kept $::env(RESULTS_DIR)/5_4_eco_dirty.txt]
     log_cmd read_spef -corner $corner $kept
   }
-  puts "eco: extraction read again, [dict size $dirty] nets left estimated"
+  # read_spef drops the parasitics of every net that the file leaves out
+  foreach name [dict keys $dirty] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} { set net [sta::find_net [string map {\\/ / \\[ [ \\] ]} $name]] }
+    if {$net eq "NULL" || $net eq ""} { error "eco: net $name is not in the timing graph" }
+    est::estimate_parasitic_net $net
+  }
+  puts "eco: extraction read again, [dict size $dirty] nets estimated"
 }
 
 # The sizing changes which paths fail, and new ones run through buffers of the
