@@ -86,7 +86,11 @@ Since the placement estimate misleads the repair, two trials of the functional s
 Run 27
 ------
 
-The first pass's functional session of run 27 (12:29): before -1.11 ns, TNS -68.74 ns; 89 buffers removed; after the first sizing -0.04 ns by the estimate and -0.10 ns with the extraction read again (1,106 nets left estimated); a second round found no buffer to remove and sized again from that view, to +0.05 ns, TNS 0 (1,115 nets left estimated); 7 hold buffers, 743 cells changed. Its route session, the second pass, the stream, the sign-off run and the own checks were still to come when this record was written, and are not known here.
+The first pass's functional session of run 27 (12:29): before -1.11 ns, TNS -68.74 ns; 89 buffers removed; after the first sizing -0.04 ns by the estimate and -0.10 ns with the extraction read again (1,106 nets left out of the copy); a second round found no buffer to remove and sized again from that view, to +0.05 ns, TNS 0; 7 hold buffers, 743 cells changed. Its route session touched 1,380 nets and took 7,671 violations to 0, then two antenna rounds (15 nets and 42 diodes, then 3 nets and 3 diodes) to no antenna net. The second pass then read the routed database at -0.19 ns, TNS -5.30 ns, on the same decoder path as run 25 (``select[1]`` to ``held[2]``, -0.188 ns), so the first pass's view had been far too optimistic again.
+
+A probe of the first pass's functional database with the last copy of the extraction found why: ``read_spef`` drops the parasitics of every net that the file leaves out, so the nets left out (those on new cells and on cells whose connections changed) had no wire at all in that view. The net from ``select[1]`` to its five loads read 17 fF there, against 114 fF extracted after the route. Run 27 was stopped in its second pass's repair (13:34).
+
+Commit ``3e3389d`` estimates those nets again after each read (``est::estimate_parasitic_net`` on each; a probe showed the net back at 0.08 pF of wire). Run 28 is ``make signoff`` with the same settings in the same clone, moved to ``3e3389d`` at 13:34, with every stage to routing kept. Its first pass's functional session, with those nets estimated, read -0.10 ns (TNS -1.86 ns) after the first sizing, -0.08 ns (TNS -0.68 ns) after a second round with 46 more buffers removed, and went on into a third round, a view that no longer shows the repair's own estimate's optimism. The rest of run 28 (the route sessions, the second pass, the stream, the sign-off run and the own checks) was still to come when this record was written.
 
 Not checked
 -----------

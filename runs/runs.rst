@@ -348,10 +348,20 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r25_buffer_rounds.rst
    * - run 27, the same clone moved to ``d9fe0a9``; stages to routing kept
      - ``d9fe0a9``
-     - the first ECO pass's route session when this record was written
-     - +0.05 (the first pass's repair with the extraction read again, its own figure)
-     - 0 (same)
-     - +0.05 (same)
+     - the first ECO pass routed; stopped in the second pass's repair, since its view left the nets of changed cells without wire
+     - -0.19 (the second pass's extraction of the first pass's routed database; the first pass's view read +0.05)
+     - -5.30 (same)
+     - +0.05 (the first pass's repair)
+     - 0
+     - \-
+     - \-
+     - r25_buffer_rounds.rst
+   * - run 28, the same clone moved to ``3e3389d``; stages to routing kept
+     - ``3e3389d``
+     - the first ECO pass's repair when this record was written
+     - -0.08 after the second round (the first pass's view, extraction read again and the other nets estimated)
+     - -0.68 (same)
+     - \-
      - 0
      - \-
      - \-
