@@ -358,10 +358,10 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r25_buffer_rounds.rst
    * - run 28, the same clone moved to ``3e3389d``; stages to routing kept
      - ``3e3389d``
-     - the first ECO pass's route session when this record was written
-     - -0.08 after four rounds (the first pass's view, extraction read again and the other nets estimated)
-     - -0.22 (same)
-     - +0.05 (same)
+     - the first ECO pass routed; its second pass had started when this record was written
+     - -0.20 (the second pass's extraction of the first pass's routed database; the first pass's view read -0.08)
+     - -5.13 (same)
+     - +0.05 (the first pass's repair)
      - 0
      - \-
      - \-

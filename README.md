@@ -43,7 +43,7 @@ Closed in run 24 (runs/r24_delay_lines.rst): the 13 open nets of the ECO stage (
 
 Open, each in signoff/pending with its attempts:
 
-- Setup at slow in func and mbist, -0.227 ns (103 endpoints, TNS -11.76 ns): the equalizer's `out_fifo` from `m_scale` (60 endpoints), then the Viterbi ACS unit's second bank and path metric, the Viterbi `cm_wdata`, four clock-gate enables, the metric bank, `u_multiply2` and `u_fe_timing`. The ECO stage removed 63 delay-line buffers (runs of packed single-fanout rebuffer cells that the setup repairs of the clock-tree and global-route stages make) and its sizing took its own estimate from -1.11 to -0.15 ns; the worst path at sign-off still carried four single-fanout buffers. Commit `3d20d76` removes shorter runs too, in up to four rounds, and run 25's ECO stage then read +0.04 ns in its own estimate but -0.19 ns (TNS -1.52 ns) in the flow's own extraction of its routed database: the resizer estimates the nets of each cell that it sizes from placement, which on the worst decoder path read 0.38 ns too optimistic. Commits `63b19c3`, `d9fe0a9` and `3e3389d` add a second ECO pass on the first pass's routed database and, after each sizing round, read the extraction again for the nets whose pins are unchanged and estimate the rest again. Run 27 showed the first pass's routed database at -0.19 ns (TNS -5.30 ns) before the last of these commits; run 28, with all of them, was in its first ECO pass when this was written (runs/r25_buffer_rounds.rst). The repairs that make the delay lines are not changed.
+- Setup at slow in func and mbist, -0.227 ns (103 endpoints, TNS -11.76 ns): the equalizer's `out_fifo` from `m_scale` (60 endpoints), then the Viterbi ACS unit's second bank and path metric, the Viterbi `cm_wdata`, four clock-gate enables, the metric bank, `u_multiply2` and `u_fe_timing`. The ECO stage removed 63 delay-line buffers (runs of packed single-fanout rebuffer cells that the setup repairs of the clock-tree and global-route stages make) and its sizing took its own estimate from -1.11 to -0.15 ns; the worst path at sign-off still carried four single-fanout buffers. Commit `3d20d76` removes shorter runs too, in up to four rounds, and run 25's ECO stage then read +0.04 ns in its own estimate but -0.19 ns (TNS -1.52 ns) in the flow's own extraction of its routed database: the resizer estimates the nets of each cell that it sizes from placement, which on the worst decoder path read 0.38 ns too optimistic. Commits `63b19c3`, `d9fe0a9` and `3e3389d` add a second ECO pass on the first pass's routed database and, after each sizing round, read the extraction again for the nets whose pins are unchanged and estimate the rest again. Run 27 showed the first pass's routed database at -0.19 ns (TNS -5.30 ns) before the last of these commits; run 28, with all of them, routed its first pass to -0.20 ns (TNS -5.13 ns) by the same measure, so sizing on the routed database does not close the decoder's worst paths, and its second pass had started when this was written (runs/r25_buffer_rounds.rst). The repairs that make the delay lines are not changed.
 - The bench's runs took 133 s in run 24 beside the sign-off run's other groups, and 56.6 s beside the flow in run 21, against the command's 40 s guideline. A profile of the bench (callgrind and perf on the sign-off command's own build) put about half of the time into the scheduling of the design's 236 gated clocks and a quarter into the clock-gate cell model, and 0.3 % into the testbench itself, so no testbench change was found that gains much; the ten runs took 141 s one at a time on the loaded machine this time, while commit `926e8c6` records 35.8 s one at a time at an instruction count within 0.4 % of today's build, so the difference is the machine's load, which was not measured.
 - Workload power is 42.84 mW with the balance and clock-pin buffers. The BIST draws less (see the table).
 
