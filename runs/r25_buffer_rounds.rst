@@ -90,7 +90,7 @@ The first pass's functional session of run 27 (12:29): before -1.11 ns, TNS -68.
 
 A probe of the first pass's functional database with the last copy of the extraction found why: ``read_spef`` drops the parasitics of every net that the file leaves out, so the nets left out (those on new cells and on cells whose connections changed) had no wire at all in that view. The net from ``select[1]`` to its five loads read 17 fF there, against 114 fF extracted after the route. Run 27 was stopped in its second pass's repair (13:34).
 
-Commit ``3e3389d`` estimates those nets again after each read (``est::estimate_parasitic_net`` on each; a probe showed the net back at 0.08 pF of wire). Run 28 is ``make signoff`` with the same settings in the same clone, moved to ``3e3389d`` at 13:34, with every stage to routing kept. Its first pass's functional session, with those nets estimated, read -0.10 ns (TNS -1.86 ns) after the first sizing, -0.08 ns (TNS -0.68 ns) after a second round with 46 more buffers removed, and -0.08 ns (TNS -0.22 ns) after four rounds (139 buffers removed in all, 5 hold endpoints repaired, 762 cells changed), a view that no longer shows the repair's own estimate's optimism. The worst endpoint left in the repair's last round was the enable of the clock gate ``_293211_`` (-0.075 ns), where sizing had run out. Its route session (1,407 nets touched) ended at 14:45 with no violation and no antenna net after three antenna rounds (39, 10 and more diodes). The second pass's extraction of that routed database read -0.20 ns, TNS -5.13 ns, against -0.19 ns and -5.30 ns in run 27, so the better view changed the routed result by nothing: the decoder's worst paths lose in the legalization and route of their changed cells what the repair gains, and sizing alone does not close them. The second pass, the stream, the sign-off run and the own checks of run 28 were still to come when this record was written.
+Commit ``3e3389d`` estimates those nets again after each read (``est::estimate_parasitic_net`` on each; a probe showed the net back at 0.08 pF of wire). Run 28 is ``make signoff`` with the same settings in the same clone, moved to ``3e3389d`` at 13:34, with every stage to routing kept. Its first pass's functional session, with those nets estimated, read -0.10 ns (TNS -1.86 ns) after the first sizing, -0.08 ns (TNS -0.68 ns) after a second round with 46 more buffers removed, and -0.08 ns (TNS -0.22 ns) after four rounds (139 buffers removed in all, 5 hold endpoints repaired, 762 cells changed), a view that no longer shows the repair's own estimate's optimism. The worst endpoint left in the repair's last round was the enable of the clock gate ``_293211_`` (-0.075 ns), where sizing had run out. Its route session (1,407 nets touched) ended at 14:45 with no violation and no antenna net after two antenna rounds (39 and 10 diodes). The second pass's extraction of that routed database read -0.20 ns, TNS -5.13 ns, against -0.19 ns and -5.30 ns in run 27, so the better view changed the routed result by nothing: the decoder's worst paths lose in the legalization and route of their changed cells what the repair gains, and sizing alone does not close them. The second pass, the stream, the sign-off run and the own checks of run 28 were still to come when this record was written.
 
 Not checked
 -----------
