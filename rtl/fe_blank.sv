@@ -49,7 +49,15 @@ module fe_blank (
   end
 
   // decision
-  assign blank      = enabled_q & ({6'b000000, magnitude_q, 2'b00} > limit_q);
-  assign power_next = blank ? power_q : power_update_q;
+  // A blanked sample updates P as a sample at the impulse level would, so
+  // that P follows a lasting rise in level. A blanked sample has
+  // 4 m > limit, so limit < 2^15 and limit << 2 fits in 17 bits.
+  logic [16:0] power_level;
+  logic [16:0] power_clipped;
+
+  assign power_level   = {limit_q[14:0], 2'b00};
+  assign power_clipped = power_q + 17'(($signed({1'b0, power_level}) - $signed({1'b0, power_q})) >>> 6);
+  assign blank         = enabled_q & ({6'b000000, magnitude_q, 2'b00} > limit_q);
+  assign power_next    = blank ? power_clipped : power_update_q;
 
 endmodule

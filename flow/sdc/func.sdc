@@ -41,11 +41,13 @@ create_clock -name host_clk -period 40.0 [get_ports host_clk_i]
 set_clock_uncertainty -setup 0.225 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
 
-# sample interface, I on the rising edge and Q on the falling edge
-set_input_delay -clock smp_clk -max 40.0 [get_ports {smp_sync_i smp_data_i[*]}]
-set_input_delay -clock smp_clk -min 2.0 [get_ports {smp_sync_i smp_data_i[*]}]
-set_input_delay -clock smp_clk -clock_fall -max 40.0 -add_delay [get_ports {smp_data_i[*]}]
-set_input_delay -clock smp_clk -clock_fall -min 2.0 -add_delay [get_ports {smp_data_i[*]}]
+# sample interface: I and smp_sync_i change 2 to 40 ns after a falling edge and
+# are captured on the next rising edge; Q changes 2 to 40 ns after a rising edge
+# and is captured on the next falling edge
+set_input_delay -clock smp_clk -clock_fall -max 40.0 [get_ports {smp_sync_i smp_data_i[*]}]
+set_input_delay -clock smp_clk -clock_fall -min 2.0 [get_ports {smp_sync_i smp_data_i[*]}]
+set_input_delay -clock smp_clk -max 40.0 -add_delay [get_ports {smp_data_i[*]}]
+set_input_delay -clock smp_clk -min 2.0 -add_delay [get_ports {smp_data_i[*]}]
 
 # host link, system-synchronous to host_clk
 set host_inputs [get_ports {host_rx_valid_i host_rx_data_i[*] host_rst_n_i}]

@@ -91,8 +91,10 @@ class FrontEnd:
 
     def _blank_step(self, n):
         m = self.magnitude[n]
-        if self.blank_thr and n - self.start >= 64 and (m << 2) > self.blank_thr * (self.power >> 4):
+        limit = self.blank_thr * (self.power >> 4)
+        if self.blank_thr and n - self.start >= 64 and (m << 2) > limit:
             self.blank[n] = True
+            self.power += ((limit << 2) - self.power) >> 6
         else:
             self.power += ((m << 4) - self.power) >> 6
 
