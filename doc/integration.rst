@@ -149,8 +149,8 @@ The budgets that the board must keep are the requirements' (*Interface*, section
      - Board budget
      - Die, slow corner
      - Die, fast corner
-   * - ``smp_data_i``, ``smp_sync_i`` against each edge of ``smp_clk_i`` (I and ``smp_sync_i`` rising, Q falling)
-     - valid at most 40 ns after the edge, held at least 2 ns
+   * - ``smp_data_i``, ``smp_sync_i`` against ``smp_clk_i``
+     - I and ``smp_sync_i`` change 2 to 40 ns after a falling edge and are captured on the next rising edge. Q changes 2 to 40 ns after a rising edge and is captured on the next falling edge.
      - setup 0.63 ns, hold 1.51 ns
      - setup 0.61 ns, hold 1.03 ns
    * - ``host_rx_valid_i``, ``host_rx_data_i``, ``host_rst_n_i`` against the rising edge of ``host_clk_i``
@@ -235,7 +235,7 @@ The workload is four channels at option 1 MCS6 with three passes per symbol, aft
 Known limitations
 -----------------
 
-The functional limitations of this version are listed in the specification (*Specification*, sections Known loss and Known limitations). The die itself is not signed off. The sign-off of the release run fails, and these misses stand (*Run 15: release run*):
+The functional limitations of this version are listed in the specification (*Specification*, section Known limitations). The die itself is not signed off. The sign-off of the release run fails, and these misses stand (*Run 15: release run*):
 
 - Setup misses by 1.30 ns at the slow corner in the functional and BIST modes (950 endpoints, 372 ns in all), so the core does not reach 133 MHz at the slow corner. The worst paths run from the FFT's twiddle registers into its multiplier, and most of the failing endpoints are in the decoder's add-compare-select array and metric banks. Setup meets at the typical and fast corners, with 1.85 and 3.68 ns of slack.
 - Hold misses by up to 0.105 ns at the fast corner in the functional and BIST modes (118 endpoints, spread over the FFT, the decoder and the sample write-back). Removal and recovery meet at every corner.

@@ -121,7 +121,7 @@ The host link carries configuration packets into the chip and data and status pa
 Receive direction
 ~~~~~~~~~~~~~~~~~
 
-A configuration packet is one unbroken run of cycles with ``host_rx_valid_i`` high. Packets must be separated by at least one cycle with ``host_rx_valid_i`` low. The host may start a packet only while ``host_rx_ready_o`` is high. Bytes sent while ``host_rx_ready_o`` is low are lost and the packet that contains them is dropped.
+A configuration packet is one unbroken run of cycles with ``host_rx_valid_i`` high. Packets must be separated by at least one cycle with ``host_rx_valid_i`` low. The host may start a packet only while ``host_rx_ready_o`` is high. The host samples ``host_rx_ready_o`` at a rising edge of ``host_clk_i`` and may drive the first byte of a packet after that edge. Bytes sent while ``host_rx_ready_o`` is low are lost and the packet that contains them is dropped.
 
 A packet is accepted when its first byte is a known header, its length matches that header, and its last byte is the checksum. The checksum is the exclusive OR of all earlier bytes of the packet. Any other run of valid bytes is dropped whole. After a host or core reset and after a dropped packet, the receiver ignores bytes until ``host_rx_valid_i`` has been low for one cycle, so the rest of a packet cut by a reset is never read as a new packet.
 
@@ -156,7 +156,7 @@ The chip sends a byte in every host clock cycle in which ``host_tx_valid_o`` is 
      - Following bytes
    * - Symbol data
      - ``0x10`` + channel
-     - symbol number (8 bits, 0 for the first payload symbol), bit count [15:8], bit count [7:0], then ceil(bit count / 8) data bytes
+     - symbol number (8 bits, modulo 256, 0 for the first payload symbol), bit count [15:8], bit count [7:0], then ceil(bit count / 8) data bytes
    * - Last symbol data
      - ``0x20`` + channel
      - as symbol data; ends the frame
@@ -165,7 +165,7 @@ The chip sends a byte in every host clock cycle in which ``host_tx_valid_o`` is 
      - MCS, length [10:8], length [7:0], scrambler seed index
    * - Header error
      - ``0x40`` + channel
-     - the 36 decoded header bits in five bytes, first bit in bit 0 of the first byte
+     - the 36 decoded header bits in five bytes, first bit in bit 0 of the first byte. The four bits above the 36 are 0.
    * - Frame aborted
      - ``0x50`` + channel
      - reason (1 for a memory BIST)
@@ -213,7 +213,7 @@ Packets from the core are queued in a 32-byte FIFO. Each packet is sent whole an
 Registers
 ---------
 
-Registers are 16 bits wide and are written and read through the host link. A write to a read-only or unused address is ignored. A read of an unused address returns 0.
+Registers are 16 bits wide and are written and read through the host link. A write to a read-only or unused address is ignored. A read of an unused address returns 0. Bits outside a field read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ Registers are 16 bits wide and are written and read through the host link. A wri
      - ``OPTION``
      - RW
      - ``0x0000``
-     - [3:0] one bit per channel, 0 for option 1 and 1 for option 2. Takes effect at the next STF search.
+     - [3:0] one bit per channel, 0 for option 1 and 1 for option 2. Taken by a channel when a frame's first LTF window ends. The frame keeps it.
    * - ``0x03``
      - ``BLANK_THR``
      - RW
@@ -257,31 +257,33 @@ Registers are 16 bits wide and are written and read through the host link. A wri
      - ``BIST_STATUS``
      - RO
      - ``0x0000``
-     - [11:0] pass flag per macro, 0 until the BIST is done, [12] done, [13] running.
+     - [11:0] pass flag per macro, 0 from the start of each BIST until it is done, [12] done, [13] running.
    * - ``0x10`` + c
      - ``FRAMES``\ c
      - RO
      - ``0x0000``
-     - Frames of channel c whose header passed its check, modulo 65536.
+     - Frames of channel c whose header passed its check, modulo 65536, counted when the header check ends, before its packet is queued.
    * - ``0x14`` + c
      - ``HDR_ERRORS``\ c
      - RO
      - ``0x0000``
-     - Headers of channel c that failed their check, modulo 65536.
+     - Headers of channel c that failed their check, modulo 65536, counted when the header check ends, before its packet is queued.
    * - ``0x18`` + c
      - ``BLANKED``\ c
      - RO
      - ``0x0000``
      - Samples of channel c blanked since reset, saturating at 65535.
 
-A register write takes effect in the core within 20 core clock cycles of the packet's last byte at the pins, plus the crossing latency.
+A register write takes effect in the core at most one host clock cycle and four core clock cycles after the ``host_clk_i`` edge that samples the packet's last byte. The packet enters the receive FIFO at the next host clock edge, which sees ``host_rx_valid_i`` low, its write pointer crosses three core clock stages, and the write is made at the following core clock edge. A first synchronizer stage that resolves late adds one core clock cycle, and a register read whose reply is still being queued for the host holds the packets behind it until the reply is queued.
+
+``STF_THR`` and ``SOFT_SHIFT`` act at once, on the next sample and the next soft value, so a write during a frame can change the symbol in progress.
 
 Memory BIST
 -----------
 
 The memory BIST runs after every release of ``core_rst_n_i`` and on a BIST start packet. It tests the macros in four groups of three, in the order of the BIST report. Each macro gets March C- with an all-zeros and then an all-ones background, through port A and, on the two-port macros, through port B as well. Every read word enters the macro's 32-bit MISR on the polynomial x^32 + x^22 + x^2 + x + 1, and is compared with its expected value. A 64-bit word enters as its low half and then its high half, in consecutive cycles. A macro passes when every compare matched. The MISR starts at ``0xFFFFFFFF`` and shifts toward bit 31. Each cycle the new value is the old one shifted left by one, XORed with the feedback taps ``0x00400007`` when the old bit 31 was 1, and XORed with the read word. On a two-port macro the reads of port A and then of port B enter the same MISR. A fault-free macro gives ``0x61E1D7B3`` (one-port 256x32), ``0x8255F762`` (two-port 256x32) and ``0x468925B5`` (one-port 256x64).
 
-When a BIST start packet arrives during reception, the front ends stop, queued jobs are dropped, and each channel with a frame in flight sends a frame aborted packet with reason 1. Samples are discarded until the BIST ends. Every enabled channel then searches for a new STF.
+When a BIST start packet arrives during reception, the front ends stop, queued jobs are dropped, and each channel with a frame in flight sends a frame aborted packet with reason 1. A frame is in flight from the end of its first LTF window until its last data packet or its header error packet, so a frame aborted packet can come without a frame header packet. Samples are discarded until the BIST ends. Every enabled channel then searches for a new STF.
 
 At the end of a BIST the chip sends a BIST report, sets ``BIST_STATUS`` and drives ``mbist_done_o`` and ``mbist_pass_o``. ``mbist_done_o`` falls when a BIST starts. The report is sent as soon as both domains are out of reset, and again after every release of ``host_rst_n_i``.
 
@@ -306,7 +308,7 @@ Both resets assert asynchronously and release synchronously in their own domain.
      - The core's sides of both FIFOs are emptied and any packet being queued for the host is dropped up to its end. Reception and decoding go on. Data packets that are ready before the crossing opens again are read out of the channel memory and dropped whole, and later packets are queued normally.
      - All host state is cleared. Outputs go low.
    * - ``host_rst_n_i`` released
-     - The BIST report of the last BIST is queued again.
+     - The BIST report of the last BIST is queued again. If a BIST runs at the release, no report is queued then. The running BIST's report follows at its end.
      - ``host_rx_ready_o`` rises once the crossing is empty.
 
 Reset release rules:
@@ -332,8 +334,8 @@ Conflicts and ordering
    * - Two jobs ready in the same cycle
      - The job of the lower channel number is queued first.
    * - Register write and the use of that register by a channel in the same cycle
-     - The channel uses the old value. ``OPTION`` and ``BLANK_THR`` are taken by a channel at the start of each STF search and each symbol.
-   * - BIST start packet while a BIST runs
+     - The channel uses the old value. ``BLANK_THR`` is taken by a channel at the start of each STF search and each symbol, and ``OPTION`` when a frame's first LTF window ends.
+   * - BIST start packet while a BIST runs or waits for the engines to go idle
      - Ignored.
    * - Register read while a BIST runs
      - Answered normally.

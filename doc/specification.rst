@@ -72,7 +72,11 @@ The FFT has 128 bins at 10.42 kHz spacing for both options. Tone k occupies bin 
 
 The active-tone index *a* counts active tones in increasing k from 0. The data-tone index *d* counts data tones the same way. A pilot carries +1 for k > 0 and -1 for k < 0.
 
-Every field is built of 160-sample slots, with a 32-sample cyclic prefix and a 128-sample body. The STF lasts 320 samples and is periodic with period 32, because its tones sit only on multiples of 4. The LTF is two ordinary slots in which every active tone carries +1 or -1 from a fixed table. The header follows, and then the payload. Counting from the first LTF slot as slot 0, slot 2 is the first header symbol.
+Every field is built of 160-sample slots, with a 32-sample cyclic prefix and a 128-sample body. The STF lasts 320 samples and is periodic with period 32, because its tones sit only on multiples of 4. The LTF is two ordinary slots in which every active tone carries +1 or -1. The header follows, and then the payload. Counting from the first LTF slot as slot 0, slot 2 is the first header symbol.
+
+The STF carries (±1 ± j)/√2 on the tones k = -52 to 52 in steps of 4, without 0, and option 2 uses those with \|k\| ≤ 24. Counting these tones in increasing k from i = 0, the signs of I and Q of tone i are characters 2i and 2i + 1 of ``-+-+-+--+++++++-++------+++--+-+-+----+---+++++--+-+``, with the same numbering for both options. Any sequence on tones that are multiples of 4 serves, because the receiver uses only the 32-sample period of the signs.
+
+In the LTF, active tone a carries +1 where bit a of the scrambler's output from seed 1FF is 1 (the feedback bits of the payload scrambler below, the first for a = 0), and -1 where it is 0. a counts the option's own active tones, pilots included.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +151,7 @@ Ndbps is the number of decoded bits and of trellis steps per symbol. Ncbps is th
 Header
 ~~~~~~
 
-The header has 36 bits, is sent at MCS0 and is not scrambled. In transmit order it holds the MCS (5 bits, least significant first), one reserved bit, the PSDU length in bytes (11 bits, least significant first, 1 to 2047), one reserved bit, the scrambler seed index (2 bits), two reserved bits, the header check sequence (8 bits) and six tail bits of 0. The check sequence is a CRC-8 with polynomial x^8 + x^2 + x + 1 and a zero start over the first 22 bits, sent with the x^7 coefficient first.
+The header has 36 bits, is sent at MCS0 and is not scrambled. In transmit order it holds the MCS (5 bits, least significant first), one reserved bit, the PSDU length in bytes (11 bits, least significant first, 1 to 2047), one reserved bit, the scrambler seed index (2 bits, least significant first), two reserved bits, the header check sequence (8 bits) and six tail bits of 0. The check sequence is a CRC-8 with polynomial x^8 + x^2 + x + 1 and a zero start over the first 22 bits, sent with the x^7 coefficient first. A header whose MCS is above 6 or whose length is 0 fails its check, as a bad check sequence does. Reserved bits are ignored.
 
 Payload
 ~~~~~~~
@@ -173,7 +177,7 @@ Front end
 
 The front end handles one sample every 25 core cycles and keeps the state of each channel in its own registers.
 
-Timing uses the signs of the raw samples. With s[n] = sign(I) + j sign(Q), the correlator forms a[n] = Re(s[n] s*[n-32]) and the sum C[n] of a over the last 32 samples, from -64 to 64. A channel is armed after 64 consecutive samples with C at or above ``STF_THR``. The first sample n\ :sub:`e` at which C falls below the threshold ends the STF. In a clean signal C falls by 2 per sample after the STF, so it crosses the default threshold of 40 twelve samples in, and the first LTF sample is taken as t\ :sub:`0` = n\ :sub:`e` - 12.
+Timing uses the signs of the raw samples. With s[n] = sign(I) + j sign(Q), where sign(0) is +1, the correlator forms a[n] = Re(s[n] s*[n-32]) and the sum C[n] of a over the last 32 samples, from -64 to 64. A channel is armed after 64 consecutive samples with C at or above ``STF_THR``. The first sample n\ :sub:`e` at which C falls below the threshold ends the STF. In a clean signal C falls by 2 per sample after the STF, so it crosses the default threshold of 40 twelve samples in, and the first LTF sample is taken as t\ :sub:`0` = n\ :sub:`e` - 12.
 
 Slot i covers samples t\ :sub:`0` + 160 i to t\ :sub:`0` + 160 i + 159. The FFT window is samples t\ :sub:`0` + 160 i + 24 to t\ :sub:`0` + 160 i + 151. This leaves 8 samples of backoff into the cyclic prefix, so a timing error of up to 8 samples late or 24 samples early only rotates the phase of each tone, and the rotation is the same in the LTF and the data. The window is written to half (i mod 2) of the channel's sample memory, and its last sample reports the slot to the pass scheduler.
 
@@ -225,7 +229,7 @@ Repetitions are summed, shifted right by log2 R and saturated. Punctured positio
 
 The branch cost of a coded bit with soft value s is 15 - s for bit 1 and 15 + s for bit 0, so a branch metric lies between 0 and 60. The add-compare-select keeps the smaller sum, and a tie goes to the predecessor with the lower state number. With 5-bit soft values the largest spread of the 64 path metrics for K = 7 is 6 × 60 = 360, which is below 512, so 10-bit modulo metrics compare correctly without normalization.
 
-A zero start gives state 0 the metric 0 and every other state 64. The first header symbol and the first payload symbol start from zero. Passes 1 and 2 of every other symbol start from the end metrics saved after the previous symbol's third pass. Pass 3 starts as the release rule below gives. Traceback starts from state 0 after the last tail step in the last header symbol and in the last payload symbol, and from the state with the smallest metric elsewhere.
+A zero start gives state 0 the metric 0 and every other state 64. The first header symbol and the first payload symbol start from zero. Passes 1 and 2 of every other symbol start from the end metrics saved after the previous symbol's third pass. Pass 3 starts as the release rule below gives. Traceback starts from state 0 after the last tail step in the last header symbol and in the last payload symbol, and from the state with the smallest metric elsewhere. A state holds the last six decided bits, the newest in bit 0. Among states that tie for the smallest end metric, the traceback starts from the lowest.
 
 For reconstruction, each point is scaled to 256 for BPSK and pilots, 181 per axis for QPSK, and 81 or 243 per axis for 16-QAM. The remapper forms X = (H c) >> 8 for every active tone and 0 elsewhere. The inverse FFT output is shifted back by x = sat15((v + 4) >> 3), because the forward and the inverse transform each divide by 4 and the inverse DFT lacks the factor 1/128.
 
