@@ -181,7 +181,7 @@ Timing uses the signs of the raw samples. With s[n] = sign(I) + j sign(Q), where
 
 Slot i covers samples t\ :sub:`0` + 160 i to t\ :sub:`0` + 160 i + 159. The FFT window is samples t\ :sub:`0` + 160 i + 24 to t\ :sub:`0` + 160 i + 151. This leaves 8 samples of backoff into the cyclic prefix, so a timing error of up to 8 samples late or 24 samples early only rotates the phase of each tone, and the rotation is the same in the LTF and the data. The window is written to half (i mod 2) of the channel's sample memory, and its last sample reports the slot to the pass scheduler.
 
-The power estimate P follows the magnitude m = \|I\| + \|Q\| with a time constant of 64 samples: P ← P + ((16 m - P) >> 6), in units of m / 16. A sample is an impulse when ``BLANK_THR`` is not 0, at least 64 samples have been seen since the search started, and 4 m > ``BLANK_THR`` × (P >> 4). The threshold is therefore in quarters of the mean magnitude. A blanked sample is stored as zero with its flag set and does not update P.
+The power estimate P starts from 0 at each STF search start and follows the magnitude m = \|I\| + \|Q\| with a time constant of 64 samples: P ← P + ((16 m - P) >> 6), in units of m / 16. A sample is an impulse when ``BLANK_THR`` is not 0, at least 64 samples have been seen since the search started, and 4 m > L, where L = ``BLANK_THR`` × (P >> 4). The threshold is therefore in quarters of the mean magnitude. A blanked sample is stored as zero with its flag set, and it updates P as a sample at the threshold would, P ← P + ((4 L - P) >> 6). Each blanked sample therefore raises P by at most (``BLANK_THR`` / 4 - 1) / 64 of its value, 5/64 at the reset value, so P follows a lasting rise in level, such as a frame far above the idle noise, while an impulse of a few samples moves it little.
 
 Passes
 ~~~~~~
@@ -337,7 +337,6 @@ Known limitations
 
 These were found with the reference model and are not fixed in this version.
 
-- Blanked samples never update the power estimate, so a step in signal power beyond the blanking threshold blanks every later sample of the channel until its next STF search.
 - The sign correlator ends the STF early when an impulse falls in the STF, on about 2 % of option 1 frames in the model, more with multipath.
 - A per-sample detector capped at a few times the mean magnitude cannot tell impulses of 10 to 13 dB from OFDM peaks. Impulses in the LTF slots are blanked but never rebuilt, so the channel estimate degrades when one lands there.
 - One ``SOFT_SHIFT`` serves every modulation, so BPSK and QPSK soft values saturate much more often than 16-QAM ones.
