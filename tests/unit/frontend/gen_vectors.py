@@ -66,10 +66,11 @@ def reference(stream, controls, stops):
 
         # blanking and power
         magnitude = abs(i) + abs(q)
-        blank = (ch.blank_thr != 0 and ch.seen >= 64
-                 and (magnitude << 2) > ch.blank_thr * (ch.power >> 4))
+        limit = ch.blank_thr * (ch.power >> 4)
+        blank = ch.blank_thr != 0 and ch.seen >= 64 and (magnitude << 2) > limit
         if blank:
             blanks.append(chan)
+            ch.power += ((limit << 2) - ch.power) >> 6
         else:
             ch.power += ((magnitude << 4) - ch.power) >> 6
 
