@@ -15,8 +15,13 @@ module fe_blank (
   logic [16:0] power_update;
   logic [20:0] limit;
 
+  // The mean level is held at 1 or more, so that a threshold always stays
+  // above zero and a blanked sample can raise P from a quiet start.
+  logic [12:0] mean_level;
+
+  assign mean_level   = {power[16:5], power[4] | ~|power[16:5]};
   assign power_update = power + 17'(($signed({1'b0, magnitude, 4'b0000}) - $signed({1'b0, power})) >>> 6);
-  assign limit        = threshold * power[16:4];
+  assign limit        = threshold * mean_level;
 
   logic        stage_clk;
   logic [12:0] magnitude_q;

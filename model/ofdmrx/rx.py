@@ -91,7 +91,7 @@ class FrontEnd:
 
     def _blank_step(self, n):
         m = self.magnitude[n]
-        limit = self.blank_thr * (self.power >> 4)
+        limit = self.blank_thr * max(self.power >> 4, 1)
         if self.blank_thr and n - self.start >= 64 and (m << 2) > limit:
             self.blank[n] = True
             self.power += ((limit << 2) - self.power) >> 6

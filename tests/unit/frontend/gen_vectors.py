@@ -66,7 +66,7 @@ def reference(stream, controls, stops):
 
         # blanking and power
         magnitude = abs(i) + abs(q)
-        limit = ch.blank_thr * (ch.power >> 4)
+        limit = ch.blank_thr * max(ch.power >> 4, 1)
         blank = ch.blank_thr != 0 and ch.seen >= 64 and (magnitude << 2) > limit
         if blank:
             blanks.append(chan)
