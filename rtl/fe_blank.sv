@@ -54,14 +54,18 @@ module fe_blank (
   end
 
   // decision
-  // A blanked sample updates P as a sample at the impulse level would, so
-  // that P follows a lasting rise in level. A blanked sample has
-  // 4 m > limit, so limit < 2^15 and limit << 2 fits in 17 bits.
+  // A blanked sample moves P toward the impulse level, by at least 1 while
+  // below it, so that P follows a lasting rise in level. A blanked sample
+  // has 4 m > limit, so limit < 2^15 and limit << 2 fits in 17 bits.
   logic [16:0] power_level;
+  logic [17:0] level_gap;
+  logic [16:0] level_step;
   logic [16:0] power_clipped;
 
   assign power_level   = {limit_q[14:0], 2'b00};
-  assign power_clipped = power_q + 17'(($signed({1'b0, power_level}) - $signed({1'b0, power_q})) >>> 6);
+  assign level_gap     = 18'($signed({1'b0, power_level}) - $signed({1'b0, power_q}));
+  assign level_step    = (level_gap[17:6] == '0 && level_gap != '0) ? 17'd1 : 17'($signed(level_gap) >>> 6);
+  assign power_clipped = power_q + level_step;
   assign blank         = enabled_q & ({6'b000000, magnitude_q, 2'b00} > limit_q);
   assign power_next    = blank ? power_clipped : power_update_q;
 

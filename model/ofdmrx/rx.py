@@ -94,7 +94,10 @@ class FrontEnd:
         limit = self.blank_thr * max(self.power >> 4, 1)
         if self.blank_thr and n - self.start >= 64 and (m << 2) > limit:
             self.blank[n] = True
-            self.power += ((limit << 2) - self.power) >> 6
+            step = ((limit << 2) - self.power) >> 6
+            if step == 0 and (limit << 2) > self.power:
+                step = 1
+            self.power += step
         else:
             self.power += ((m << 4) - self.power) >> 6
 

@@ -70,7 +70,10 @@ def reference(stream, controls, stops):
         blank = ch.blank_thr != 0 and ch.seen >= 64 and (magnitude << 2) > limit
         if blank:
             blanks.append(chan)
-            ch.power += ((limit << 2) - ch.power) >> 6
+            step = ((limit << 2) - ch.power) >> 6
+            if step == 0 and (limit << 2) > ch.power:
+                step = 1
+            ch.power += step
         else:
             ch.power += ((magnitude << 4) - ch.power) >> 6
 
