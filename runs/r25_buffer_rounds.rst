@@ -96,3 +96,5 @@ Not checked
 -----------
 
 Run 25 and run 26 were not streamed and had no sign-off run, so their DRC, LVS, antenna, hold, power and IR figures are not known; run 25's setup figure is the flow's own extraction, which matched sign-off on run 24 but was not compared on run 25. The trials' figures are the repair's own. The stricter antenna deck was not run.
+
+Run 28's second ECO pass was stopped by the end of its session. The next session began on a new machine without the build folder, so the second pass, its stream and its sign-off were never measured, and the chain of ``make signoff`` with both passes has not run to its end.

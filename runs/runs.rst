@@ -358,7 +358,7 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r25_buffer_rounds.rst
    * - run 28, the same clone moved to ``3e3389d``; stages to routing kept
      - ``3e3389d``
-     - the first ECO pass routed; its second pass had started when this record was written
+     - the first ECO pass routed; its second pass was stopped by the end of the session and never measured
      - -0.20 (the second pass's extraction of the first pass's routed database; the first pass's view read -0.08)
      - -5.13 (same)
      - +0.05 (the first pass's repair)
