@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/ofdmrx_chip.toml
 RESULTS = build/flow/results/ihp-sg13g2/ofdmrx_chip/base
-RUNS = workload opt2_low opt1_mix core_reset host_reset bist_packet regs low_snr decoder_edges release_window
+RUNS = workload opt2_low opt1_mix core_reset host_reset bist_packet regs low_snr decoder_edges release_window strong_frames
 SIM_JOBS ?= 6
 
 .PHONY: picture ci ci-sim ci-flow model-test vectors vectors-check unit function bench mutants acs \
@@ -23,9 +23,10 @@ model-test:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
+# one generator per run, side by side, since each searches its own seeds
 vectors-check:
 	rm -rf build/vectors-check
-	$(PYTHON) model/gen_vectors.py --out build/vectors-check
+	printf '%s\n' $(RUNS) | xargs -P $(SIM_JOBS) -I RUN $(PYTHON) model/gen_vectors.py --out build/vectors-check RUN
 	for run in $(RUNS); do diff -r tests/cases/$$run build/vectors-check/$$run || exit 1; done
 
 # unit benches and the project's own tests

@@ -104,7 +104,8 @@
       "+test=regs",
       "+test=low_snr",
       "+test=decoder_edges",
-      "+test=release_window"
+      "+test=release_window",
+      "+test=strong_frames"
     ]
   },
   "spec": "doc/specification.rst",

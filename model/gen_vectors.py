@@ -17,7 +17,12 @@ decoder starts state 30 at 72 instead of 64, or saturates inner I soft values
 of 16-QAM above 13 instead of 15. The release_window run has noise on the
 tones of the last trellis steps of every payload symbol and is kept only if
 the earlier release rule, which sent each symbol's bits at once, decodes a
-PSDU bit wrong on every channel.
+PSDU bit wrong on every channel. The strong_frames run is kept only if the
+earlier front end, in which a blanked sample left the power estimate alone,
+loses every frame, if a threshold of BLANK_THR x (P >> 4) without the
+floor of 1 loses the frame after quiet noise on channel 0 for every search
+start, and if a blanked-sample update without its step of at least 1 loses
+that frame at BLANK_THR one lower and at 12.
 
 Files beyond the bench's fixed set:
     meta.hex   0: event slot (core_reset: core_rst_n_i falls; bist_packet: the
@@ -27,7 +32,10 @@ Files beyond the bench's fixed set:
                data; host_reset: write, then read back), 3: smp.hex lines;
                low_snr: 0 PSDU bytes that the model decodes wrong, 1 PSDU
                bytes in all, 2 wrong PSDU bits; release_window: 0 PSDU bits
-               that the earlier release rule decodes wrong, 1 PSDU bits in all
+               that the earlier release rule decodes wrong, 1 PSDU bits in all;
+               strong_frames: 0 to 2 BLANKED of channels 0 to 2 over every
+               search start and restart delay in range, [31:16] highest and
+               [15:0] lowest
     host.hex   regs only, the host traffic after cfg.hex, one step a line:
                [19:16] op, [15:0] argument; op 0 sends byte [7:0] with
                host_rx_valid_i high (consecutive op 0 lines form one packet),
@@ -86,6 +94,22 @@ END_STEPS = 3
 # slot of the host run's frames in which the long host reset falls
 HOST_RESET_SLOT = 9
 
+# The strong frames run has receiver noise alone between its frames, levels in
+# LSB rms per component. Its impulse frame is 1 dB weaker than the others,
+# because from about 430 LSB the reset BLANK_THR asks for a magnitude above the
+# largest that 12 bits can hold, so no impulse would be blanked.
+IDLE_NOISE = 8.0
+STRONG_LEVEL = 450.0
+IMPULSE_FRAME_LEVEL = 400.0
+STRONG_GAP = 320
+BLANKED_IMPULSES = 2
+
+# Channel 0 idles at a level where the floor rounding of the estimate takes P
+# below 16, and its frame starts late enough that P gets there from every
+# search start.
+QUIET_NOISE = 2.0
+QUIET_START = EDGE_SETTLE + 640
+
 REG_ID = 0x00
 REG_CHAN_EN = 0x01
 REG_OPTION = 0x02
@@ -107,9 +131,10 @@ def links(snr_db=(SNR_DB,) * 4):
             for snr, link in zip(snr_db, LINKS)]
 
 
-def config(options=(1, 1, 1, 1), soft_shift=SOFT_SHIFT, blank_thr=BLANK_THR, release="window"):
+def config(options=(1, 1, 1, 1), soft_shift=SOFT_SHIFT, blank_thr=BLANK_THR, release="window",
+           stf_thr=STF_THR):
     return rx.Config(option=options, soft_shift=soft_shift, blank_thr=blank_thr,
-                     stf_thr=STF_THR, release=release)
+                     stf_thr=stf_thr, release=release)
 
 
 def cfg_writes(options, chan_en=0xF):
@@ -194,19 +219,22 @@ def first_t0(results):
 
 
 def build_frames(run, seed, options, segments_of, slots_of, align=False, link_list=None,
-                 accept=None):
+                 accept=None, registers=(SOFT_SHIFT, BLANK_THR, STF_THR), stream_of=None):
     """Search realizations from seed until every check decodes exactly.
 
     With align, each channel is delayed until the model detects the same t0
     on all four, so their symbols end 25 cycles apart. A realization must
-    also pass accept(stream, segments), when given.
+    also pass accept(stream, segments), when given. registers holds the
+    SOFT_SHIFT, BLANK_THR and STF_THR that the run writes, and stream_of(slots,
+    placements, rng) builds the stream in place of the links, when given.
     """
-    cfg = config(options)
+    soft_shift, blank_thr, stf_thr = registers
+    cfg = config(options, soft_shift, blank_thr, stf_thr=stf_thr)
     checks = [(0, delay, cfg) for delay in RESTART_DELAYS]
     checks += [(offset, RESTART_DELAYS[1], cfg) for offset in (80, 160)]
-    checks += [(0, RESTART_DELAYS[1], config(options, SOFT_SHIFT + step, BLANK_THR))
+    checks += [(0, RESTART_DELAYS[1], config(options, soft_shift + step, blank_thr, stf_thr=stf_thr))
                for step in (-1, 1)]
-    checks += [(0, RESTART_DELAYS[1], config(options, SOFT_SHIFT, BLANK_THR + step))
+    checks += [(0, RESTART_DELAYS[1], config(options, soft_shift, blank_thr + step, stf_thr=stf_thr))
                for step in (-1, 1)]
     for attempt in range(ATTEMPTS):
         shifts = [0, 0, 0, 0]
@@ -214,8 +242,11 @@ def build_frames(run, seed, options, segments_of, slots_of, align=False, link_li
             rng = np.random.default_rng(seed + attempt)
             segments = segments_of(rng)
             placements = [p for segment in segments for p in segment.placements]
-            stream, _truth = channel.build_stream(slots_of(segments), placements,
-                                                 link_list or links(), RMS, rng, shifts)
+            if stream_of is None:
+                stream, _truth = channel.build_stream(slots_of(segments), placements,
+                                                     link_list or links(), RMS, rng, shifts)
+            else:
+                stream = stream_of(slots_of(segments), placements, rng)
             want = expected_segments(segments)
             got, nominal = decode_segments(stream, cfg, segments, 0, RESTART_DELAYS[0])
             t0 = first_t0(nominal)
@@ -731,6 +762,177 @@ def run_release_window():
     return run
 
 
+# strong frames after receiver noise
+
+@contextlib.contextmanager
+def blank_step(step):
+    """Decode with another front-end update of the blank flag and P."""
+    original = rx.FrontEnd._blank_step
+    rx.FrontEnd._blank_step = step
+    try:
+        yield
+    finally:
+        rx.FrontEnd._blank_step = original
+
+
+def held_power():
+    """Decode with the earlier front end, in which a blanked sample left P unchanged."""
+    def step(front, n):
+        m = front.magnitude[n]
+        if front.blank_thr and n - front.start >= 64 and (m << 2) > front.blank_thr * (front.power >> 4):
+            front.blank[n] = True
+        else:
+            front.power += ((m << 4) - front.power) >> 6
+
+    return blank_step(step)
+
+
+def zero_threshold():
+    """Decode with a threshold of BLANK_THR x (P >> 4), which is 0 while P is below 16."""
+    def step(front, n):
+        m = front.magnitude[n]
+        limit = front.blank_thr * (front.power >> 4)
+        if front.blank_thr and n - front.start >= 64 and (m << 2) > limit:
+            front.blank[n] = True
+            front.power += ((limit << 2) - front.power) >> 6
+        else:
+            front.power += ((m << 4) - front.power) >> 6
+
+    return blank_step(step)
+
+
+def no_minimum_step():
+    """Decode with the blanked-sample update (4 L - P) >> 6 and no step of at least 1."""
+    def step(front, n):
+        m = front.magnitude[n]
+        limit = front.blank_thr * max(front.power >> 4, 1)
+        if front.blank_thr and n - front.start >= 64 and (m << 2) > limit:
+            front.blank[n] = True
+            front.power += ((limit << 2) - front.power) >> 6
+        else:
+            front.power += ((m << 4) - front.power) >> 6
+
+    return blank_step(step)
+
+
+def payload_impulses(frame, rng, link):
+    """Add a link's impulses to the payload of a frame, against its unit RMS."""
+    position = tx.STF_LENGTH + tx.SLOT * (2 + tx.HEADER_SYMBOLS[frame.option])
+    end = len(frame.samples)
+    while True:
+        position += int(rng.geometric(link.impulse_rate))
+        if position >= end:
+            return frame
+        length = int(rng.integers(link.impulse_length[0], link.impulse_length[1] + 1))
+        stop = min(position + length, end)
+        amplitude = 10 ** (rng.uniform(*link.impulse_db) / 20)
+        frame.samples[position:stop] += amplitude * np.exp(2j * np.pi * rng.random(stop - position))
+        position = stop
+
+
+def quiet_stream(slots, placements, rng, levels, noise):
+    """Receiver noise of channel c at noise[c], and its frames at levels[c] on top."""
+    count = -(-slots // 4)
+    stream = np.zeros((4 * count, 2), dtype=np.int64)
+    for c in range(4):
+        signal = channel.complex_noise(rng, count, 2 * noise[c] ** 2)
+        for frame_channel, first, frame in placements:
+            if frame_channel == c:
+                signal[first:first + len(frame.samples)] += np.sqrt(2) * levels[c] * frame.samples
+        stream[c::4, 0] = channel.quantize(signal.real)
+        stream[c::4, 1] = channel.quantize(signal.imag)
+    return stream[:slots]
+
+
+def blanked_counts(stream, cfg, segments, offset, delay):
+    _got, results = decode_segments(stream, cfg, segments, offset, delay)
+    return [sum(int(result.channels[c].front.blank.sum()) for result in results) for c in range(4)]
+
+
+def run_strong_frames():
+    """Frames far above the receiver noise, which the earlier rules blanked whole."""
+    run = Run("strong_frames")
+    options = (1, 1, 1, 1)
+    registers = tuple(Registers.RESET[address] for address in (REG_SOFT_SHIFT, REG_BLANK_THR, REG_STF_THR))
+    chan_en = 0x7
+    levels = (STRONG_LEVEL, STRONG_LEVEL, IMPULSE_FRAME_LEVEL, 0.0)
+    noise = (QUIET_NOISE, IDLE_NOISE, IDLE_NOISE, IDLE_NOISE)
+    cfg = config(options, registers[0], registers[1], stf_thr=registers[2])
+    quiet = rx.Config(options, registers[0], registers[1], registers[2], chan_en=0x1)
+
+    # Channel 1 takes two frames with an idle gap between them, the first
+    # at least 100 samples into the latest search. Channel 2 takes the frame
+    # with impulses in its payload beside them, and channel 0 a frame after
+    # quiet noise that ends before the second frame of channel 1.
+    def segments_of(rng):
+        first = tx.build_frame(1, 2, psdu(rng, 3), 2)
+        second = tx.build_frame(1, 6, psdu(rng, 20), 3)
+        impulsive = payload_impulses(tx.build_frame(1, 2, psdu(rng, 40), 1), rng,
+                                     channel.Link(impulse_rate=IMPULSE_RATE))
+        after_quiet = tx.build_frame(1, 5, psdu(rng, 60), 0)
+        frames = [(1, EDGE_SETTLE, first),
+                  (1, EDGE_SETTLE + len(first.samples) + STRONG_GAP, second),
+                  (2, EDGE_SETTLE + 37, impulsive),
+                  (0, QUIET_START, after_quiet)]
+        return [Segment(SEARCH_STARTS[0], frames)]
+
+    # The earlier front ends lose their frames and impulses are blanked. The
+    # quiet loss is checked from every search start, since the chip's start
+    # depends on the length of its power-on BIST.
+    def accept(stream, segments):
+        with held_power():
+            held, _ = decode_segments(stream, cfg, segments, 0, RESTART_DELAYS[0])
+        if held[1][0] != [packets.header_error(1, [0] * 36)]:
+            return False
+        if any(frame[0][0] >> 4 == 3 for frames in held for frame in frames):
+            return False
+        _c, first, frame = segments[0].placements[2]
+        payload = first + tx.STF_LENGTH + tx.SLOT * (2 + tx.HEADER_SYMBOLS[frame.option])
+        _got, results = decode_segments(stream, cfg, segments, 0, RESTART_DELAYS[0])
+        if results[0].channels[2].front.blank[payload:first + len(frame.samples)].sum() < BLANKED_IMPULSES:
+            return False
+        lost = [[packets.header_error(0, [0] * 36)]]
+        with zero_threshold():
+            if not all(decode_segments(stream, quiet, segments, offset, RESTART_DELAYS[0])[0][0] == lost
+                       for offset in range(SEARCH_STARTS[-1] - SEARCH_STARTS[0] + 1)):
+                return False
+
+        # Without the step of at least 1, P stops where (4 L - P) >> 6 is 0,
+        # at 29 for BLANK_THR 23, and the frame is blanked whole.
+        lower = [rx.Config(options, registers[0], blank_thr, registers[2], chan_en=0x1)
+                 for blank_thr in (registers[1] - 1, BLANK_THR)]
+        with no_minimum_step():
+            return all(decode_segments(stream, lower_cfg, segments, offset, RESTART_DELAYS[1])[0][0] == lost
+                       for lower_cfg in lower for offset in (0, 80, 160))
+
+    def stream_of(slots, placements, rng):
+        return quiet_stream(slots, placements, rng, levels, noise)
+
+    run.slots_of = lambda segments: 4 * (frame_end(segments) + TAIL)
+    segments, results = build_frames(run, 10000, options, segments_of, run.slots_of, accept=accept,
+                                     registers=registers, stream_of=stream_of)
+    run.cfg = [(REG_OPTION, 0), (REG_BLANK_THR, registers[1]), (REG_STF_THR, registers[2]),
+               (REG_SOFT_SHIFT, registers[0]), (REG_CHAN_EN, chan_en)]
+    run.misc = [packets.bist_report()]
+    finish_frame_run(run, segments, results, [True])
+
+    # BLANKED up to a channel's first frame end depends on the search start
+    # alone and after it on the restart delay alone, so one sweep of each
+    # bounds the sum. Channel 0 blanks a few percent of its quiet noise, so
+    # the count does not grow steadily and the corners alone would not do.
+    counted = rx.Config(options, registers[0], registers[1], registers[2], chan_en=chan_en)
+    delays = range(RESTART_DELAYS[0], RESTART_DELAYS[-1] + 1)
+    offsets = range(SEARCH_STARTS[-1] - SEARCH_STARTS[0] + 1)
+    by_offset = [blanked_counts(run.stream, counted, segments, offset, delays[0]) for offset in offsets]
+    by_delay = [blanked_counts(run.stream, counted, segments, 0, delay) for delay in delays]
+    for c in range(3):
+        if chan_en >> c & 1:
+            lowest = min(count[c] for count in by_offset) + min(count[c] for count in by_delay) - by_delay[0][c]
+            highest = max(count[c] for count in by_offset) + max(count[c] for count in by_delay) - by_delay[0][c]
+            run.meta[c] = highest << 16 | lowest
+    return run
+
+
 # register run
 
 CORE_RESET_CYCLES = 50
@@ -940,6 +1142,7 @@ RUNS = {
     "low_snr": run_low_snr,
     "decoder_edges": run_decoder_edges,
     "release_window": run_release_window,
+    "strong_frames": run_strong_frames,
 }
 
 
@@ -957,6 +1160,8 @@ def main(arguments):
             summary += (f", seed {run.seed}, soft-bit errors per pass "
                         + " ".join(f"{100 * r:.2f}%" for r in rates)
                         + ", worst symbol " + " ".join(f"{100 * w:.1f}%" for w in worst))
+        if name == "strong_frames":
+            summary += ", BLANKED " + ", ".join(f"{value & 0xFFFF} to {value >> 16}" for value in run.meta[:3])
         if name == "low_snr":
             summary += f", {run.meta[0]} of {run.meta[1]} PSDU bytes ({run.meta[2]} bits) decoded wrong"
         print(summary)

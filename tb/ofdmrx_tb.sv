@@ -45,6 +45,10 @@ module ofdmrx_tb;
   localparam logic [7:0] STF_THR_ADDRESS = 8'h04;
   localparam logic [7:0] SOFT_SHIFT_ADDRESS = 8'h05;
   localparam logic [7:0] BIST_STATUS_ADDRESS = 8'h08;
+  localparam logic [7:0] FRAMES_ADDRESS = 8'h10;
+  localparam logic [7:0] HDR_ERRORS_ADDRESS = 8'h14;
+  localparam logic [7:0] BLANKED_ADDRESS = 8'h18;
+  localparam real COUNTER_SETTLE_NS = 10000.0;
   localparam realtime PRE_RESET_NS = 200.0;
   localparam logic [15:0] CHIP_ID = 16'h0FD4;
   localparam logic [15:0] BIST_DONE = 16'h1000;
@@ -1031,6 +1035,48 @@ module ofdmrx_tb;
     configure();
   endtask
 
+  // Frame counters follow from the expected packets. BLANKED of an enabled
+  // channel must lie in the model's range from meta.hex, [31:16] highest and
+  // [15:0] lowest, since the count depends on where the search started and
+  // on how long each restart waited.
+  task automatic check_counters();
+    logic [3:0] enabled = '0;
+    foreach (cfg_entry[i]) if (cfg_entry[i][23:16] == CHAN_EN_ADDRESS) enabled = cfg_entry[i][3:0];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int frames = 0;
+      int errors = 0;
+      int lowest = 0;
+      int highest = 0;
+      for (int i = 0; i < expected_packets[channel]; i++) begin
+        logic [3:0] kind = expected_data[channel][expected_first[channel][i]][7:4];
+        if (kind == 4'h3) frames++;
+        if (kind == 4'h4) errors++;
+      end
+      if (enabled[channel] && channel < 3) begin
+        lowest = int'(meta[channel][15:0]);
+        highest = int'(meta[channel][31:16]);
+      end else if (enabled[channel]) begin
+        fail($sformatf("meta.hex holds no BLANKED range for channel %0d", channel));
+      end
+      read_register(FRAMES_ADDRESS + 8'(channel), 16'(frames), '1);
+      read_register(HDR_ERRORS_ADDRESS + 8'(channel), 16'(errors), '1);
+      read_register(BLANKED_ADDRESS + 8'(channel), '0, '0);
+      $display("channel %0d: BLANKED %0d, model %0d to %0d", channel, last_read_value, lowest, highest);
+      if (int'(last_read_value) < lowest || int'(last_read_value) > highest)
+        fail($sformatf("BLANKED of channel %0d is %0d, outside the model's %0d to %0d", channel, last_read_value, lowest, highest));
+    end
+  endtask
+
+  // counters are read once the stream is through and every packet is in
+  task automatic run_strong_frames();
+    configure();
+    while (current_slot < sample_count) @(current_slot);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      while (expected_next[channel] < expected_packets[channel]) @(expected_next[channel]);
+    #(COUNTER_SETTLE_NS);
+    check_counters();
+  endtask
+
   task automatic run_bist_packet();
     configure();
     while (current_slot < int'(meta[0])) @(current_slot);
@@ -1177,7 +1223,7 @@ module ofdmrx_tb;
     for (int i = 0; i < 4; i++) meta[i] = '0;
     reset_shadow();
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!(test_name inside {"workload", "opt2_low", "opt1_mix", "core_reset", "host_reset", "bist_packet", "regs", "low_snr", "decoder_edges", "release_window"})) begin
+    if (!(test_name inside {"workload", "opt2_low", "opt1_mix", "core_reset", "host_reset", "bist_packet", "regs", "low_snr", "decoder_edges", "release_window", "strong_frames"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
@@ -1229,6 +1275,7 @@ module ofdmrx_tb;
       "bist_packet": run_bist_packet();
       "regs": run_regs();
       "low_snr": run_low_snr();
+      "strong_frames": run_strong_frames();
       default: run_frames();
     endcase
 

@@ -231,3 +231,90 @@ def test_reconstruction_beats_plain_blanking():
     assert payload_bit_errors(full, expected) == (4, 0)
     frames, wrong = payload_bit_errors(plain, expected)
     assert frames < 4 and wrong > 0
+
+
+# strong frames after receiver noise
+
+def strong_frames_config(folder):
+    config = read_config(folder)
+    for word in read_hex(folder / "cfg.hex"):
+        if word >> 16 == 0x01:
+            config.chan_en = word & 0xF
+    return config
+
+
+def test_strong_frames_decode():
+    folder = CASES / "strong_frames"
+    meta = read_hex(folder / "meta.hex")
+    result = rx.receive(read_stream(folder), strong_frames_config(folder), (300,) * 4, 80)
+    assert [len(receiver.frames) for receiver in result.channels] == [1, 2, 1, 0]
+    for c in range(4):
+        got = [p for frame in result.channels[c].frames for p in frame.packets]
+        assert got == read_packets(folder / f"exp_ch{c}.hex")
+    for c in range(3):
+        assert meta[c] & 0xFFFF <= result.channels[c].front.blank.sum() <= meta[c] >> 16
+    assert read_packets(folder / "exp_ch1.hex")[0] == packets.frame_header(1, 2, 3, 2)
+
+
+def test_strong_frame_lost_when_blanked_samples_hold_power():
+    import gen_vectors
+
+    folder = CASES / "strong_frames"
+    with gen_vectors.held_power():
+        result = rx.receive(read_stream(folder), strong_frames_config(folder), (300,) * 4, 80)
+    assert result.channels[1].frames[0].packets == [packets.header_error(1, [0] * 36)]
+
+
+def quiet_channel(folder):
+    config = strong_frames_config(folder)
+    config.chan_en = 0x1
+    return read_stream(folder), config
+
+
+def test_frame_after_quiet_noise_decodes():
+    folder = CASES / "strong_frames"
+    stream, config = quiet_channel(folder)
+    result = rx.receive(stream, config, (300,) * 4, 80)
+    frames = result.channels[0].frames
+    assert [p for frame in frames for p in frame.packets] == read_packets(folder / "exp_ch0.hex")
+
+    # the idle noise before the frame takes P below 16
+    front = rx.FrontEnd(stream[0::4, 0], stream[0::4, 1], config.blank_thr, config.stf_thr)
+    front.start = 300
+    powers = []
+    for n in range(front.start, frames[0].t0 - tx.STF_LENGTH):
+        front._blank_step(n)
+        powers.append(front.power)
+    assert min(powers[64:]) < 16
+
+
+def test_frame_after_quiet_noise_lost_when_threshold_reaches_zero():
+    import gen_vectors
+
+    folder = CASES / "strong_frames"
+    stream, config = quiet_channel(folder)
+    with gen_vectors.zero_threshold():
+        result = rx.receive(stream, config, (300,) * 4, 80)
+    frame = result.channels[0].frames[0]
+    assert frame.packets == [packets.header_error(0, [0] * 36)]
+    assert result.channels[0].front.blank[frame.t0:frame.last_sample + 1].all()
+
+
+def test_strong_frame_after_quiet_noise_needs_minimum_step():
+    import gen_vectors
+
+    rng = np.random.default_rng(3)
+    frame = tx.build_frame(1, 5, bytes(rng.integers(0, 256, 20).tolist()), 0)
+    first = 1000
+    signal = channel.complex_noise(rng, first + len(frame.samples) + 300, 2 * 2.0 ** 2)
+    signal[first:first + len(frame.samples)] += np.sqrt(2) * 450.0 * frame.samples
+    i = channel.quantize(signal.real)
+    q = channel.quantize(signal.imag)
+    config = rx.Config((1,) * 4, soft_shift=13, blank_thr=12, stf_thr=36)
+
+    frames = rx.ChannelReceiver(0, i, q, config).run(100, 40)
+    assert [received.packets for received in frames] == [gen_vectors.frame_packets(0, frame)]
+
+    with gen_vectors.no_minimum_step():
+        frames = rx.ChannelReceiver(0, i, q, config).run(100, 40)
+    assert [received.packets for received in frames] == [[packets.header_error(0, [0] * 36)]]
