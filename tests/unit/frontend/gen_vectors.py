@@ -11,6 +11,8 @@ from pathlib import Path
 
 SAMPLES_PER_CHANNEL = 3000
 CHANNELS = 4
+QUIET_START = 2550
+QUIET_END = 2750
 
 
 def clip12(value):
@@ -151,6 +153,10 @@ def build_stream(rng):
             for k in range(rng.randint(1, 4)):
                 plan[position + k] = (rng.choice([-1, 1]) * rng.uniform(1400, 2200),
                                       rng.choice([-1, 1]) * rng.uniform(900, 2200))
+        # quiet input without impulses after a restart, then a lasting rise in level
+        if c == 3:
+            plan[QUIET_START:QUIET_END] = noise(QUIET_END - QUIET_START, 1.5)
+            plan[QUIET_END:] = noise(SAMPLES_PER_CHANNEL - QUIET_END, 500)
         plans[c] = [(clip12(i), clip12(q)) for i, q in plan]
 
     stream = []
@@ -185,10 +191,14 @@ def build_controls(total):
             ctrl['blank_thr'] = 100
         if n >= 4 * 2400:
             ctrl['blank_thr'] = 24
+        if n >= 4 * QUIET_START - 4:
+            ctrl['blank_thr'] = 12
         if n >= 4 * 2200:
             ctrl['stf_thr'] = 50
         if n == 4 * 1300 + 1:
             ctrl['stop'] = 0x2
+        if n == 4 * QUIET_START - 1:
+            ctrl['stop'] = 0x8
         controls.append(ctrl)
     return controls
 
