@@ -181,7 +181,7 @@ Timing uses the signs of the raw samples. With s[n] = sign(I) + j sign(Q), where
 
 Slot i covers samples t\ :sub:`0` + 160 i to t\ :sub:`0` + 160 i + 159. The FFT window is samples t\ :sub:`0` + 160 i + 24 to t\ :sub:`0` + 160 i + 151. This leaves 8 samples of backoff into the cyclic prefix, so a timing error of up to 8 samples late or 24 samples early only rotates the phase of each tone, and the rotation is the same in the LTF and the data. The window is written to half (i mod 2) of the channel's sample memory, and its last sample reports the slot to the pass scheduler.
 
-The power estimate P starts from 0 at each STF search start and follows the magnitude m = \|I\| + \|Q\| with a time constant of 64 samples: P ← P + ((16 m - P) >> 6), in units of m / 16. A sample is an impulse when ``BLANK_THR`` is not 0, at least 64 samples have been seen since the search started, and 4 m > L, where L = ``BLANK_THR`` × max(P >> 4, 1). The threshold is therefore in quarters of the mean magnitude, and the floor of 1 keeps it above 0 after a quiet input. A blanked sample is stored as zero with its flag set, and it moves P toward the threshold: P ← P + ((4 L - P) >> 6), or P + 1 where that step is 0 and 4 L > P. P therefore follows a lasting rise in level, such as a frame far above the idle noise, at every ``BLANK_THR`` of 8 or more. Each blanked sample raises P by at most 1 or (``BLANK_THR`` / 4 - 1) / 64 of its value, whichever is more, so at the reset value a four-sample impulse raises the threshold by about a third, and the rise decays with the estimate's time constant.
+The power estimate P starts from 0 at each STF search start and follows the magnitude m = \|I\| + \|Q\| with a time constant of 64 samples: P ← P + ((16 m - P) >> 6), in units of m / 16. A sample is an impulse when ``BLANK_THR`` is not 0, at least 64 samples have been seen since the search started, and 4 m > L, where L = ``BLANK_THR`` × max(P >> 4, 1). The threshold is therefore in quarters of the mean magnitude, and the floor of 1 keeps it above 0 after a quiet input. A blanked sample is stored as zero with its flag set, and it moves P toward the threshold: P ← P + ((4 L - P) >> 6), or P + 1 where that step is 0 and 4 L > P. P therefore follows a lasting rise in level, such as a frame far above the idle noise, at a ``BLANK_THR`` of 8 or more. Below 8 the threshold is under twice the mean magnitude, and the receiver loses frames at any level. Each blanked sample raises P by at most 1 or (``BLANK_THR`` / 4 - 1) / 64 of its value, whichever is more, so at the reset value a four-sample impulse raises the threshold by about a third, and the rise decays with the estimate's time constant.
 
 Passes
 ~~~~~~
