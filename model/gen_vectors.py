@@ -412,12 +412,13 @@ def run_interrupted(name, seed, second_mcs, second_length, event_slot_index, mis
 def run_core_reset():
     misc = [packets.bist_report(), packets.read_data(REG_CHAN_EN, 0x0000), packets.bist_report()]
 
-    # The reset falls 22 slots after the middle of the window, about 1 us
-    # after the FFT took its 119th frame since the power-on reset, so the new
-    # frames come out right only if the reset clears the frame write pointer.
-    # The count was read from the RTL and must be checked again when the
+    # The reset falls 30 slots after the middle of the window, while the FFT's
+    # frame write pointer is odd, so the new frames come out right only if the
+    # reset clears it. The slot was found by running this run with that
+    # pointer's reset removed (pass_sched's assertion then fails at 30 and at
+    # 14, and not at 22), and must be found again when the stream or the
     # schedule changes. The FFT unit bench resets both pointers at odd counts.
-    run, _segments = run_interrupted("core_reset", 5000, 3, 30, 6, misc, event_delay=22)
+    run, _segments = run_interrupted("core_reset", 5000, 3, 30, 6, misc, event_delay=30)
     run.meta[1] = REG_CHAN_EN
     run.meta[2] = 0x0000
     return run
