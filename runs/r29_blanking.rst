@@ -55,7 +55,19 @@ Layout
      - placement repair -0.59 ns, TNS -49.5 ns; after the clock tree's repair -0.40 ns, TNS -18.4 ns, hold +0.03 ns
    * - 03:16
      - ``cbd159b``
-     - (below)
-     -
+     - global route and its repair at 05:45, then detailed route
+     - placement repair -0.66 ns, TNS -6.8 ns; after the clock tree's repair -0.36 ns, TNS -1.1 ns, hold +0.03 ns; global route's repair (0.1 ns setup margin) ended at -1.159 ns, TNS -283.9 ns, 1,488 endpoints, worst at ``g_chn[1].u_arb/mem_din[15]``, with 685 hold buffers and shift hold from -1.47 to -0.02 ns in its rounds
 
 The placement of ``ccff198`` differed from run 24's (-0.597 ns) on a path that the change does not touch. The new update path, from ``limit_q`` through the step to the channel's power register, is not among the failing paths at placement; the worst path through ``u_blank`` ends at ``limit_q[20]`` with +0.54 ns (``ccff198``, placement estimate).
+
+Run 24 ended its global-route repair at -0.595 ns (TNS -124.4 ns), so this placement starts its routing about 0.5 ns worse, on a channel-memory arbiter path that the change does not touch. The run was left to go on to detailed routing and the ECO stage so that its routed database can be read; whether that was worth it is for its result to show. The detailed route had not ended when this record was written, so this run has no routed figure, stream or sign-off yet.
+
+Mutants
+-------
+
+The first ``make ci`` on the new vectors (``70a92c9``) failed sign-off's mutant bar: 25 of 30 caught in all modules (83.3 %, at least 85 %). Two mutants that earlier draws caught survived. One never resets the FFT's ``frame_write_pointer``: ``test=core_reset`` places its core reset where that pointer is odd, and the new stream moved the FFT's frame count. With the mutant in a copy of the RTL the run fails (``pass_sched``'s assertion) with the reset at 14, 30, 38 and 54 slots after the window's middle and passes at 6, 22 and 46, so ``af72293`` moves it from 22 to 30. ``make ci`` on ``af72293`` then passed the bar with 26 of 30 and 18 of 20 in control logic (line coverage 98.6 %, branch 97.8 %, bench 16 of 16 items in 100 s). The other, survivor 21 (``vit_traceback``'s reversal-buffer bits 32 to 47 stuck at 0), still survives and is open.
+
+Not checked
+-----------
+
+No layout of ``cbd159b`` has been routed, streamed or signed off. The port check of the falling-edge entry for ``smp_sync_i`` ran only in ``signoff run --early`` (ideal clocks, no parasitics). The cause given for survivor 21 is a guess, not checked. The model measurements above are single configurations of the model's channel, not a sweep of the receiver's whole range.

@@ -366,3 +366,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - \-
      - r25_buffer_rounds.rst
+   * - run 29, the blanked-sample power update and ``smp_sync_i`` on the falling edge, from an empty build folder
+     - ``cbd159b``
+     - global route and its repair; detailed route running when this record was written
+     - -1.159 (global-route repair, 0.1 ns margin)
+     - -283.9 (same)
+     - +0.03 (after the tree)
+     - 0
+     - \-
+     - \-
+     - r29_blanking.rst
