@@ -60,7 +60,7 @@ Layout
 
 The placement of ``ccff198`` differed from run 24's (-0.597 ns) on a path that the change does not touch. The new update path, from ``limit_q`` through the step to the channel's power register, is not among the failing paths at placement; the worst path through ``u_blank`` ends at ``limit_q[20]`` with +0.54 ns (``ccff198``, placement estimate).
 
-The repair's own figure counts its 0.1 ns setup margin. A separate read of the global-route database (``5_1_grt.odb`` with its guides and global-route parasitics, the slow corner, 2 threads) gives -0.68 ns and TNS -40.9 ns, against run 24's -0.595 ns and TNS -124.4 ns at the same point, so this placement starts its routing about as run 24's did, with overflow 0. The run goes on to detailed routing and the ECO stage. The detailed route had not ended when this record was written, so this run has no routed figure, stream or sign-off yet.
+The repair's own figure counts its 0.1 ns setup margin. A separate read of the global-route database (``5_1_grt.odb`` with its guides and global-route parasitics, the slow corner, 2 threads) gives -0.68 ns and TNS -40.9 ns, with overflow 0. Run 24's record gives -0.595 ns and TNS -124.4 ns at the same point without saying which of the two measures it is; by the repair's own measure this run is 0.56 ns worse, and no separate read of run 24's database is left to compare. The run goes on to detailed routing and the ECO stage, whose figures will decide it. The detailed route had not ended when this record was written, so this run has no routed figure, stream or sign-off yet.
 
 Mutants
 -------
