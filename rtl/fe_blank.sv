@@ -7,8 +7,10 @@ module fe_blank (
   input  logic [16:0] power,
   input  logic [7:0]  threshold,
   input  logic        warm,
+  input  logic [2:0]  streak,
   output logic        blank,
-  output logic [16:0] power_next
+  output logic [16:0] power_next,
+  output logic [2:0]  streak_next
 );
 
   // power update and impulse level, one stage
@@ -16,7 +18,7 @@ module fe_blank (
   logic [20:0] limit;
 
   // The mean level is held at 1 or more, so that a threshold always stays
-  // above zero and a blanked sample can raise P from a quiet start.
+  // above zero.
   logic [12:0] mean_level;
 
   assign mean_level   = {power[16:5], power[4] | ~|power[16:5]};
@@ -29,6 +31,7 @@ module fe_blank (
   logic [16:0] power_update_q;
   logic [20:0] limit_q;
   logic        enabled_q;
+  logic [2:0]  streak_q;
 
   clk_gate u_stage_gate (
     .clk     (clk),
@@ -44,29 +47,27 @@ module fe_blank (
       power_update_q <= '0;
       limit_q        <= '0;
       enabled_q      <= 1'b0;
+      streak_q       <= '0;
     end else begin
       magnitude_q    <= magnitude;
       power_q        <= power;
       power_update_q <= power_update;
       limit_q        <= limit;
       enabled_q      <= warm & (threshold != 8'd0);
+      streak_q       <= streak;
     end
   end
 
   // decision
-  // A blanked sample moves P toward the impulse level, by at least 1 while
-  // below it, so that P follows a lasting rise in level. A blanked sample
-  // has 4 m > limit, so limit < 2^15 and limit << 2 fits in 17 bits.
-  logic [16:0] power_level;
-  logic [17:0] level_gap;
-  logic [16:0] level_step;
-  logic [16:0] power_clipped;
+  // streak counts the blanked samples just before this one on the channel,
+  // up to 7. A blanked sample leaves P unchanged, unless the seven samples
+  // before it were blanked too: then it takes the ordinary update, so that
+  // P follows a lasting rise in level and impulses do not raise it.
+  logic held;
 
-  assign power_level   = {limit_q[14:0], 2'b00};
-  assign level_gap     = 18'($signed({1'b0, power_level}) - $signed({1'b0, power_q}));
-  assign level_step    = (level_gap[17:6] == '0 && level_gap != '0) ? 17'd1 : 17'($signed(level_gap) >>> 6);
-  assign power_clipped = power_q + level_step;
-  assign blank         = enabled_q & ({6'b000000, magnitude_q, 2'b00} > limit_q);
-  assign power_next    = blank ? power_clipped : power_update_q;
+  assign blank       = enabled_q & ({6'b000000, magnitude_q, 2'b00} > limit_q);
+  assign held        = blank & ~&streak_q;
+  assign power_next  = held ? power_q : power_update_q;
+  assign streak_next = blank ? streak_q + {2'b00, ~&streak_q} : 3'd0;
 
 endmodule

@@ -39,6 +39,7 @@ module fe_timing (
   logic [7:0]        offset_state [4];
   logic [11:0]       slot_state   [4];
   logic [7:0]        thr_state    [4];
+  logic [2:0]        streak_state [4];
   logic [127:0]      sign_line    [4];
   logic [3:0]        tracking;
   logic [3:0]        restart;
@@ -66,6 +67,7 @@ module fe_timing (
   logic [11:0]       a_q;
   logic [12:0]       a_magnitude;
   logic [16:0]       a_power;
+  logic [2:0]        a_streak;
   logic [6:0]        a_seen;
   logic signed [7:0] a_corr;
   logic [6:0]        a_run;
@@ -99,6 +101,7 @@ module fe_timing (
       a_q         <= '0;
       a_magnitude <= '0;
       a_power     <= '0;
+      a_streak    <= '0;
       a_seen      <= '0;
       a_corr      <= '0;
       a_run       <= '0;
@@ -114,6 +117,7 @@ module fe_timing (
       a_q         <= smp_q;
       a_magnitude <= {1'b0, abs_i} + {1'b0, abs_q};
       a_power     <= fresh ? '0 : power_state[smp_chan];
+      a_streak    <= fresh ? '0 : streak_state[smp_chan];
       a_seen      <= fresh ? '0 : seen_state[smp_chan];
       a_corr      <= fresh ? '0 : corr_state[smp_chan];
       a_run       <= fresh ? '0 : run_state[smp_chan];
@@ -162,18 +166,21 @@ module fe_timing (
   logic [7:0]        b_thr;
   logic              blank;
   logic [16:0]       power_next;
+  logic [2:0]        streak_next;
 
   fe_blank u_blank (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .load       (a_valid),
-    .magnitude  (a_magnitude),
-    .power      (a_power),
-    .threshold  (a_thr),
-    .warm       (a_warm),
-    .blank      (blank),
-    .power_next (power_next)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .load        (a_valid),
+    .magnitude   (a_magnitude),
+    .power       (a_power),
+    .threshold   (a_thr),
+    .warm        (a_warm),
+    .streak      (a_streak),
+    .blank       (blank),
+    .power_next  (power_next),
+    .streak_next (streak_next)
   );
 
   clk_gate u_b_gate (
@@ -274,6 +281,7 @@ module fe_timing (
     );
 
     logic [16:0]       power;
+    logic [2:0]        streak;
     logic [6:0]        seen;
     logic signed [7:0] corr;
     logic [6:0]        run;
@@ -285,6 +293,7 @@ module fe_timing (
     always_ff @(posedge bank_clk or negedge rst_n) begin
       if (!rst_n) begin
         power  <= '0;
+        streak <= '0;
         seen   <= '0;
         corr   <= '0;
         run    <= '0;
@@ -294,6 +303,7 @@ module fe_timing (
         line   <= '0;
       end else begin
         power  <= power_next;
+        streak <= streak_next;
         seen   <= b_seen;
         corr   <= b_corr;
         run    <= run_next;
@@ -305,6 +315,7 @@ module fe_timing (
     end
 
     assign power_state[c]  = power;
+    assign streak_state[c] = streak;
     assign seen_state[c]   = seen;
     assign corr_state[c]   = corr;
     assign run_state[c]    = run;
