@@ -274,7 +274,7 @@ Registers are 16 bits wide and are written and read through the host link. A wri
      - ``0x0000``
      - Samples of channel c blanked since reset, saturating at 65535.
 
-A register write takes effect in the core at most one host clock cycle and four core clock cycles after the ``host_clk_i`` edge that samples the packet's last byte. The packet enters the receive FIFO at the next host clock edge, which sees ``host_rx_valid_i`` low, its write pointer crosses three core clock stages, and the write is made at the following core clock edge. A first synchronizer stage that resolves late adds one core clock cycle, and a register read whose reply is still being queued for the host holds the packets behind it until the reply is queued.
+A register write takes effect in the core at most one host clock cycle and five core clock cycles after the ``host_clk_i`` edge that samples the packet's last byte. It waits longer while the reply of an earlier register read waits for room in the transmit FIFO. The packet enters the receive FIFO at the next host clock edge, which sees ``host_rx_valid_i`` low, its write pointer crosses three core clock stages, and the write is made at the following core clock edge; a first synchronizer stage that resolves late adds the fifth core clock cycle.
 
 ``STF_THR`` and ``SOFT_SHIFT`` act at once, on the next sample and the next soft value, so a write during a frame can change the symbol in progress.
 
