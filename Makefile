@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/ofdmrx_chip.toml
 RESULTS = build/flow/results/ihp-sg13g2/ofdmrx_chip/base
-RUNS = workload opt2_low opt1_mix core_reset host_reset bist_packet regs low_snr decoder_edges release_window strong_frames
+RUNS = workload opt2_low opt1_mix core_reset host_reset bist_packet regs low_snr decoder_edges release_window strong_frames steady_impulses
 SIM_JOBS ?= 6
 
 .PHONY: picture ci ci-sim ci-flow model-test vectors vectors-check unit function bench mutants acs \

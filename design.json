@@ -105,7 +105,8 @@
       "+test=low_snr",
       "+test=decoder_edges",
       "+test=release_window",
-      "+test=strong_frames"
+      "+test=strong_frames",
+      "+test=steady_impulses"
     ]
   },
   "spec": "doc/specification.rst",

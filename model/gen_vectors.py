@@ -22,7 +22,10 @@ earlier front end, in which a blanked sample left the power estimate alone,
 loses every frame, if a threshold of BLANK_THR x (P >> 4) without the
 floor of 1 loses the frame after quiet noise on channel 0 for every search
 start, and if a blanked-sample update without its step of at least 1 loses
-that frame at BLANK_THR one lower and at 12.
+that frame at BLANK_THR one lower and at 12. The steady_impulses run is kept
+only if the earlier front end, in which every blanked sample moved the power
+estimate toward the impulse level, decodes PSDU bytes wrong on every channel
+from every checked search start.
 
 Files beyond the bench's fixed set:
     meta.hex   0: event slot (core_reset: core_rst_n_i falls; bist_packet: the
@@ -33,9 +36,9 @@ Files beyond the bench's fixed set:
                low_snr: 0 PSDU bytes that the model decodes wrong, 1 PSDU
                bytes in all, 2 wrong PSDU bits; release_window: 0 PSDU bits
                that the earlier release rule decodes wrong, 1 PSDU bits in all;
-               strong_frames: 0 to 2 BLANKED of channels 0 to 2 over every
-               search start and restart delay in range, [31:16] highest and
-               [15:0] lowest
+               strong_frames and steady_impulses: 0 to 2 BLANKED of channels
+               0 to 2 over every search start and restart delay in range,
+               [31:16] highest and [15:0] lowest
     host.hex   regs only, the host traffic after cfg.hex, one step a line:
                [19:16] op, [15:0] argument; op 0 sends byte [7:0] with
                host_rx_valid_i high (consecutive op 0 lines form one packet),
@@ -109,6 +112,18 @@ BLANKED_IMPULSES = 2
 # search start.
 QUIET_NOISE = 2.0
 QUIET_START = EDGE_SETTLE + 640
+
+# In the steady impulses run, channels 0 and 1 carry noise at their frame
+# level between frames. Channel 2 carries a frame at TRAIN_LEVEL over
+# receiver noise of TRAIN_NOISE, in LSB rms per component, and each of its
+# payload windows takes one-sample impulses at distinct offsets, with I and Q
+# set within the given range and random signs: about 9 times the mean
+# magnitude of the frame.
+TRAIN_LEVEL = 260.0
+TRAIN_NOISE = 6.0
+TRAIN_IMPULSES = 16
+TRAIN_OFFSETS = (26, 149)
+TRAIN_COMPONENT = (1800, 2047)
 
 REG_ID = 0x00
 REG_CHAN_EN = 0x01
@@ -412,13 +427,13 @@ def run_interrupted(name, seed, second_mcs, second_length, event_slot_index, mis
 def run_core_reset():
     misc = [packets.bist_report(), packets.read_data(REG_CHAN_EN, 0x0000), packets.bist_report()]
 
-    # The reset falls 30 slots after the middle of the window, while the FFT's
+    # The reset falls 22 slots after the middle of the window, while the FFT's
     # frame write pointer is odd, so the new frames come out right only if the
     # reset clears it. The slot was found by running this run with that
-    # pointer's reset removed (pass_sched's assertion then fails at 30 and at
-    # 14, and not at 22), and must be found again when the stream or the
+    # pointer's reset removed (pass_sched's assertion then fails at 22 and at
+    # 38, and not at 14 or 30), and must be found again when the stream or the
     # schedule changes. The FFT unit bench resets both pointers at odd counts.
-    run, _segments = run_interrupted("core_reset", 5000, 3, 30, 6, misc, event_delay=30)
+    run, _segments = run_interrupted("core_reset", 5000, 3, 30, 6, misc, event_delay=22)
     run.meta[1] = REG_CHAN_EN
     run.meta[2] = 0x0000
     return run
@@ -816,6 +831,23 @@ def no_minimum_step():
     return blank_step(step)
 
 
+def power_toward_level():
+    """Decode with the earlier front end, in which every blanked sample moved P toward 4 L, by at least 1."""
+    def step(front, n):
+        m = front.magnitude[n]
+        limit = front.blank_thr * max(front.power >> 4, 1)
+        if front.blank_thr and n - front.start >= 64 and (m << 2) > limit:
+            front.blank[n] = True
+            rise = ((limit << 2) - front.power) >> 6
+            if rise == 0 and (limit << 2) > front.power:
+                rise = 1
+            front.power += rise
+        else:
+            front.power += ((m << 4) - front.power) >> 6
+
+    return blank_step(step)
+
+
 def payload_impulses(frame, rng, link):
     """Add a link's impulses to the payload of a frame, against its unit RMS."""
     position = tx.STF_LENGTH + tx.SLOT * (2 + tx.HEADER_SYMBOLS[frame.option])
@@ -916,21 +948,93 @@ def run_strong_frames():
                (REG_SOFT_SHIFT, registers[0]), (REG_CHAN_EN, chan_en)]
     run.misc = [packets.bist_report()]
     finish_frame_run(run, segments, results, [True])
+    blanked_ranges(run, segments, rx.Config(options, *registers, chan_en=chan_en))
+    return run
+
+
+def blanked_ranges(run, segments, counted):
+    """BLANKED range of channels 0 to 2 over every search start and restart delay, into meta."""
 
     # BLANKED up to a channel's first frame end depends on the search start
     # alone and after it on the restart delay alone, so one sweep of each
-    # bounds the sum. Channel 0 blanks a few percent of its quiet noise, so
-    # the count does not grow steadily and the corners alone would not do.
-    counted = rx.Config(options, registers[0], registers[1], registers[2], chan_en=chan_en)
+    # bounds the sum. Channel 0 of strong_frames blanks a few percent of its
+    # quiet noise, so the count does not grow steadily and the corners alone
+    # would not do.
     delays = range(RESTART_DELAYS[0], RESTART_DELAYS[-1] + 1)
     offsets = range(SEARCH_STARTS[-1] - SEARCH_STARTS[0] + 1)
     by_offset = [blanked_counts(run.stream, counted, segments, offset, delays[0]) for offset in offsets]
     by_delay = [blanked_counts(run.stream, counted, segments, 0, delay) for delay in delays]
     for c in range(3):
-        if chan_en >> c & 1:
+        if counted.chan_en >> c & 1:
             lowest = min(count[c] for count in by_offset) + min(count[c] for count in by_delay) - by_delay[0][c]
             highest = max(count[c] for count in by_offset) + max(count[c] for count in by_delay) - by_delay[0][c]
             run.meta[c] = highest << 16 | lowest
+
+
+# frames at a steady level with impulses
+
+def impulse_train(stream, c, first, frame, rng):
+    """Set I and Q of one-sample impulses at distinct offsets of each payload window."""
+    payload = first + tx.STF_LENGTH + tx.SLOT * (2 + tx.HEADER_SYMBOLS[frame.option])
+    offsets = np.arange(TRAIN_OFFSETS[0], TRAIN_OFFSETS[1] + 1)
+    low, high = TRAIN_COMPONENT
+    for index in range(frame.payload_symbols):
+        for offset in rng.choice(offsets, TRAIN_IMPULSES, replace=False):
+            sample = payload + tx.SLOT * index + int(offset)
+            stream[4 * sample + c] = rng.choice((-1, 1), 2) * rng.integers(low, high + 1, 2)
+
+
+def run_steady_impulses():
+    """Frames at a steady level with impulses, lost when blanked samples raise P."""
+    run = Run("steady_impulses")
+    options = (1, 1, 1, 1)
+    registers = (SOFT_SHIFT, Registers.RESET[REG_BLANK_THR], STF_THR)
+    chan_en = 0x7
+    cfg = config(options, registers[0], registers[1], stf_thr=registers[2])
+
+    # Channels 0 and 1 take the link's impulses at 2.5 per 160 samples, and
+    # channel 2 the impulse train in its payload.
+    impulse_link = channel.Link(snr_db=SNR_DB, impulse_rate=IMPULSE_RATE)
+    train_link = channel.Link(gain=TRAIN_LEVEL / RMS, snr_db=20 * np.log10(TRAIN_LEVEL / TRAIN_NOISE))
+    link_list = [impulse_link, impulse_link, train_link, impulse_link]
+
+    def segments_of(rng):
+        frames = [(0, EDGE_SETTLE, tx.build_frame(1, 3, psdu(rng, 60), 0)),
+                  (1, EDGE_SETTLE + 37, tx.build_frame(1, 3, psdu(rng, 60), 1)),
+                  (2, EDGE_SETTLE + 90, tx.build_frame(1, 6, psdu(rng, 100), 2))]
+        return [Segment(SEARCH_STARTS[0], frames)]
+
+    def stream_of(slots, placements, rng):
+        stream, _truth = channel.build_stream(slots, placements, link_list, RMS, rng)
+        for c, first, frame in placements:
+            if c == 2:
+                impulse_train(stream, c, first, frame, rng)
+        return stream
+
+    # The earlier rule lets the impulses raise P until later ones pass, so
+    # every frame keeps its header and loses data bytes.
+    def accept(stream, segments):
+        want = expected_segments(segments)
+        with power_toward_level():
+            for offset in (0, 80, 160):
+                got, _ = decode_segments(stream, cfg, segments, offset, RESTART_DELAYS[0])
+                if not all(len(got[c]) == 1 and got[c][0][0] == want[c][0][0]
+                           and psdu_bit_errors(want[c][0], got[c][0]) > 0 for c in range(3)):
+                    return False
+        return True
+
+    run.slots_of = lambda segments: 4 * (frame_end(segments) + TAIL)
+    segments, results = build_frames(run, 11000, options, segments_of, run.slots_of, accept=accept,
+                                     registers=registers, stream_of=stream_of)
+    run.cfg = [(REG_OPTION, 0), (REG_BLANK_THR, registers[1]), (REG_STF_THR, registers[2]),
+               (REG_SOFT_SHIFT, registers[0]), (REG_CHAN_EN, chan_en)]
+    run.misc = [packets.bist_report()]
+    finish_frame_run(run, segments, results, [True])
+    blanked_ranges(run, segments, rx.Config(options, *registers, chan_en=chan_en))
+    with power_toward_level():
+        earlier, _ = decode_segments(run.stream, cfg, segments, 0, RESTART_DELAYS[0])
+    want = expected_segments(segments)
+    run.wrong = [psdu_bit_errors(want[c][0], earlier[c][0]) for c in range(3)]
     return run
 
 
@@ -1144,6 +1248,7 @@ RUNS = {
     "decoder_edges": run_decoder_edges,
     "release_window": run_release_window,
     "strong_frames": run_strong_frames,
+    "steady_impulses": run_steady_impulses,
 }
 
 
@@ -1161,8 +1266,10 @@ def main(arguments):
             summary += (f", seed {run.seed}, soft-bit errors per pass "
                         + " ".join(f"{100 * r:.2f}%" for r in rates)
                         + ", worst symbol " + " ".join(f"{100 * w:.1f}%" for w in worst))
-        if name == "strong_frames":
+        if name in ("strong_frames", "steady_impulses"):
             summary += ", BLANKED " + ", ".join(f"{value & 0xFFFF} to {value >> 16}" for value in run.meta[:3])
+        if name == "steady_impulses":
+            summary += ", wrong PSDU bits with the earlier rule " + " ".join(str(bits) for bits in run.wrong)
         if name == "low_snr":
             summary += f", {run.meta[0]} of {run.meta[1]} PSDU bytes ({run.meta[2]} bits) decoded wrong"
         print(summary)

@@ -1068,7 +1068,7 @@ module ofdmrx_tb;
   endtask
 
   // counters are read once the stream is through and every packet is in
-  task automatic run_strong_frames();
+  task automatic run_with_counters();
     configure();
     while (current_slot < sample_count) @(current_slot);
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -1223,7 +1223,7 @@ module ofdmrx_tb;
     for (int i = 0; i < 4; i++) meta[i] = '0;
     reset_shadow();
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!(test_name inside {"workload", "opt2_low", "opt1_mix", "core_reset", "host_reset", "bist_packet", "regs", "low_snr", "decoder_edges", "release_window", "strong_frames"})) begin
+    if (!(test_name inside {"workload", "opt2_low", "opt1_mix", "core_reset", "host_reset", "bist_packet", "regs", "low_snr", "decoder_edges", "release_window", "strong_frames", "steady_impulses"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
@@ -1275,7 +1275,7 @@ module ofdmrx_tb;
       "bist_packet": run_bist_packet();
       "regs": run_regs();
       "low_snr": run_low_snr();
-      "strong_frames": run_strong_frames();
+      "strong_frames", "steady_impulses": run_with_counters();
       default: run_frames();
     endcase
 

@@ -86,25 +86,26 @@ class FrontEnd:
         self.stf_thr = stf_thr
         self.length = len(self.i)
         self.power = 0
+        self.streak = 0
         self.start = 0
         self.next = 0
 
     def _blank_step(self, n):
         m = self.magnitude[n]
         limit = self.blank_thr * max(self.power >> 4, 1)
-        if self.blank_thr and n - self.start >= 64 and (m << 2) > limit:
-            self.blank[n] = True
-            step = ((limit << 2) - self.power) >> 6
-            if step == 0 and (limit << 2) > self.power:
-                step = 1
-            self.power += step
-        else:
+        blanked = self.blank_thr and n - self.start >= 64 and (m << 2) > limit
+        self.blank[n] = blanked
+
+        # impulses hold P, a run of eight or more blanked samples is a rise in level
+        if not blanked or self.streak == 7:
             self.power += ((m << 4) - self.power) >> 6
+        self.streak = min(self.streak + 1, 7) if blanked else 0
 
     def search(self, start, end):
         """Run an STF search over samples start..end-1, return t0 or None."""
         self.start = start
         self.power = 0
+        self.streak = 0
         history = {}
         correlation = 0
         run = 0

@@ -300,7 +300,7 @@ def test_frame_after_quiet_noise_lost_when_threshold_reaches_zero():
     assert result.channels[0].front.blank[frame.t0:frame.last_sample + 1].all()
 
 
-def test_strong_frame_after_quiet_noise_needs_minimum_step():
+def test_strong_frame_after_quiet_noise_lost_when_blanked_samples_hold_power():
     import gen_vectors
 
     rng = np.random.default_rng(3)
@@ -315,6 +315,68 @@ def test_strong_frame_after_quiet_noise_needs_minimum_step():
     frames = rx.ChannelReceiver(0, i, q, config).run(100, 40)
     assert [received.packets for received in frames] == [gen_vectors.frame_packets(0, frame)]
 
-    with gen_vectors.no_minimum_step():
+    with gen_vectors.held_power():
         frames = rx.ChannelReceiver(0, i, q, config).run(100, 40)
     assert [received.packets for received in frames] == [[packets.header_error(0, [0] * 36)]]
+
+
+# power estimate on blanked samples
+
+def front_powers(magnitudes, blank_thr):
+    front = rx.FrontEnd(magnitudes, np.zeros(len(magnitudes), dtype=np.int64), blank_thr, 40)
+    powers = []
+    for n in range(len(magnitudes)):
+        front._blank_step(n)
+        powers.append(front.power)
+    return front.blank, powers
+
+
+def test_impulses_of_up_to_seven_samples_hold_power():
+    magnitudes = [200] * 400
+    for length in range(1, 8):
+        magnitudes += [3000] * length + [200] * 40
+    magnitudes += [3000] * 4 + [200] + [3000] * 4 + [200] * 40
+    blank, powers = front_powers(magnitudes, 24)
+
+    blanked = np.flatnonzero(blank)
+    assert len(blanked) == 36
+    assert all(powers[n] == powers[n - 1] for n in blanked)
+    assert powers[-1] == powers[399]
+
+
+def test_lasting_rise_updates_power_from_eighth_blanked_sample():
+    blank, powers = front_powers([200] * 400 + [2000] * 200, 24)
+
+    blanked = np.flatnonzero(blank)
+    assert list(blanked) == list(range(400, 400 + len(blanked)))
+    assert len(blanked) > 8
+    assert powers[406] == powers[399]
+    assert powers[407] == powers[406] + (((2000 << 4) - powers[406]) >> 6)
+
+
+# frames at a steady level with impulses
+
+def test_steady_impulses_lost_when_blanked_samples_raise_power():
+    import gen_vectors
+
+    folder = CASES / "steady_impulses"
+    config = strong_frames_config(folder)
+    stream = read_stream(folder)
+    want = [read_packets(folder / f"exp_ch{c}.hex") for c in range(4)]
+    result = rx.receive(stream, config, (300,) * 4, 80)
+    for c in range(4):
+        assert [p for frame in result.channels[c].frames for p in frame.packets] == want[c]
+
+    # every sample of the train on channel 2 is blanked, and the earlier
+    # rule lets some through
+    train = (np.abs(stream[2::4]) >= gen_vectors.TRAIN_COMPONENT[0]).all(axis=1)
+    assert train.sum() >= 2 * gen_vectors.TRAIN_IMPULSES
+    assert result.channels[2].front.blank[train].all()
+
+    with gen_vectors.power_toward_level():
+        earlier = rx.receive(stream, config, (300,) * 4, 80)
+    assert not earlier.channels[2].front.blank[train].all()
+    for c in range(3):
+        got = [p for frame in earlier.channels[c].frames for p in frame.packets]
+        assert got[0] == want[c][0]
+        assert gen_vectors.psdu_bit_errors(want[c], got) > 0

@@ -9,10 +9,11 @@ import random
 import sys
 from pathlib import Path
 
-SAMPLES_PER_CHANNEL = 3000
+SAMPLES_PER_CHANNEL = 3600
 CHANNELS = 4
 QUIET_START = 2550
 QUIET_END = 2750
+STEADY_START = 3000
 
 
 def clip12(value):
@@ -30,6 +31,7 @@ class Channel:
 
     def start_search(self, blank_thr):
         self.power = 0
+        self.streak = 0
         self.seen = 0
         self.signs = []
         self.lags = []
@@ -72,12 +74,9 @@ def reference(stream, controls, stops):
         blank = ch.blank_thr != 0 and ch.seen >= 64 and (magnitude << 2) > limit
         if blank:
             blanks.append(chan)
-            step = ((limit << 2) - ch.power) >> 6
-            if step == 0 and (limit << 2) > ch.power:
-                step = 1
-            ch.power += step
-        else:
+        if not blank or ch.streak == 7:
             ch.power += ((magnitude << 4) - ch.power) >> 6
+        ch.streak = min(ch.streak + 1, 7) if blank else 0
 
         # sign autocorrelation
         s = sign_pair(i, q)
@@ -143,12 +142,12 @@ def build_stream(rng):
     ]
     for c in range(CHANNELS):
         plan = plans[c]
-        plan = (plan + noise(SAMPLES_PER_CHANNEL, 120))[:SAMPLES_PER_CHANNEL]
+        plan = (plan + noise(STEADY_START, 120))[:STEADY_START]
         # impulses of one to four samples
         position = 0
         while True:
             position += rng.randint(40, 160)
-            if position >= SAMPLES_PER_CHANNEL - 4:
+            if position >= STEADY_START - 4:
                 break
             for k in range(rng.randint(1, 4)):
                 plan[position + k] = (rng.choice([-1, 1]) * rng.uniform(1400, 2200),
@@ -156,8 +155,26 @@ def build_stream(rng):
         # quiet input without impulses after a restart, then a lasting rise in level
         if c == 3:
             plan[QUIET_START:QUIET_END] = noise(QUIET_END - QUIET_START, 1.5)
-            plan[QUIET_END:] = noise(SAMPLES_PER_CHANNEL - QUIET_END, 500)
+            plan[QUIET_END:] = noise(STEADY_START - QUIET_END, 500)
         plans[c] = [(clip12(i), clip12(q)) for i, q in plan]
+
+    # Channel 2 restarts on a steady level. Impulses of one to seven samples
+    # must leave P unchanged, so the probe after each is still blanked. In the
+    # lasting rise at the end P follows from the eighth blanked sample on.
+    def steady(length, level):
+        return [(rng.choice([-1, 1]) * level, rng.choice([-1, 1]) * level) for _ in range(length)]
+
+    tail = steady(256, 100)
+    for length in range(1, 8):
+        tail += steady(length, 1500) + steady(1, 100) + steady(1, 700) + steady(24, 100)
+    tail += steady(4, 1500) + steady(1, 100) + steady(4, 1500) + steady(1, 100)
+    tail += steady(1, 700) + steady(24, 100)
+    tail += steady(SAMPLES_PER_CHANNEL - STEADY_START - len(tail), 1000)
+    for c in range(CHANNELS):
+        if c == 2:
+            plans[c] += tail
+        else:
+            plans[c] += [(clip12(i), clip12(q)) for i, q in noise(len(tail), 500)]
 
     stream = []
     for n in range(SAMPLES_PER_CHANNEL * CHANNELS):
@@ -199,6 +216,10 @@ def build_controls(total):
             ctrl['stop'] = 0x2
         if n == 4 * QUIET_START - 1:
             ctrl['stop'] = 0x8
+        if n >= 4 * STEADY_START:
+            ctrl['blank_thr'] = 24
+        if n == 4 * STEADY_START + 2:
+            ctrl['stop'] = 0x4
         controls.append(ctrl)
     return controls
 
