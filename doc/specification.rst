@@ -181,7 +181,7 @@ Timing uses the signs of the raw samples. With s[n] = sign(I) + j sign(Q), where
 
 Slot i covers samples t\ :sub:`0` + 160 i to t\ :sub:`0` + 160 i + 159. The FFT window is samples t\ :sub:`0` + 160 i + 24 to t\ :sub:`0` + 160 i + 151. This leaves 8 samples of backoff into the cyclic prefix, so a timing error of up to 8 samples late or 24 samples early only rotates the phase of each tone, and the rotation is the same in the LTF and the data. The window is written to half (i mod 2) of the channel's sample memory, and its last sample reports the slot to the pass scheduler.
 
-The power estimate P starts from 0 at each STF search start and follows the magnitude m = \|I\| + \|Q\| with a time constant of 64 samples: P ← P + ((16 m - P) >> 6), in units of m / 16. A sample is an impulse when ``BLANK_THR`` is not 0, at least 64 samples have been seen since the search started, and 4 m > L, where L = ``BLANK_THR`` × max(P >> 4, 1). The threshold is therefore in quarters of the mean magnitude, and the floor of 1 keeps it above 0 after a quiet input. A blanked sample is stored as zero with its flag set, and it moves P toward the threshold: P ← P + ((4 L - P) >> 6), or P + 1 where that step is 0 and 4 L > P. P therefore follows a lasting rise in level, such as a frame far above the idle noise, at a ``BLANK_THR`` of 8 or more. Below 8 the threshold is under twice the mean magnitude, and the receiver loses frames at any level. Each blanked sample raises P by at most 1 or (``BLANK_THR`` / 4 - 1) / 64 of its value, whichever is more, so at the reset value a four-sample impulse raises the threshold by about a third, and the rise decays with the estimate's time constant.
+The power estimate P starts from 0 at each STF search start and follows the magnitude m = \|I\| + \|Q\| with a time constant of 64 samples: P ← P + ((16 m - P) >> 6), in units of m / 16. A sample is an impulse when ``BLANK_THR`` is not 0, at least 64 samples have been seen since the search started, and 4 m > L, where L = ``BLANK_THR`` × max(P >> 4, 1). The threshold is therefore in quarters of the mean magnitude, and the floor of 1 keeps it above 0 after a quiet input. A blanked sample is stored as zero with its flag set. Each channel counts its consecutive blanked samples up to 7; the count starts from 0 at each STF search start and returns to 0 at every sample that is not blanked. A blanked sample leaves P unchanged, unless the seven samples before it on its channel were blanked too, and then it takes the ordinary update. A blanked sample therefore raises P only as the eighth or a later sample of a run of blanked samples: an impulse of up to seven samples leaves P and the threshold as they were, and a lasting rise in level, such as a frame far above the idle noise, enters P from its eighth sample on. Frames are received at a ``BLANK_THR`` of 10 or more. In the model, a strong frame after idle noise was lost once in 60 at 9 and every time at 8, 51 of 72 frames at a steady level were lost at 8, and every frame at 7 and below (*Run 30: blanked-sample streak*). Below 10 the signal's own peaks are blanked, and in the one frame traced they kept P below the signal's mean magnitude, so the threshold fell with it.
 
 Passes
 ~~~~~~
@@ -337,7 +337,7 @@ Known limitations
 
 These were found with the reference model and are not fixed in this version.
 
-- At the reset ``BLANK_THR`` the threshold is about six times the mean magnitude, which is above the largest magnitude of 4,096 once a signal exceeds about 430 LSB rms per component. Impulses in such a frame are not blanked, and with the model's impulses of 10 to 30 dB above the signal fewer than a quarter of the impulse samples are blanked from about 350 LSB rms. A lower ``BLANK_THR`` serves strong signals.
+- At the reset ``BLANK_THR`` the threshold is about six times the mean magnitude, which is above the largest magnitude of 4,096 once a signal exceeds about 430 LSB rms per component. Impulses in such a frame are seldom blanked: of the model's impulses of 10 to 30 dB above the signal, half of the impulse samples are blanked at 350 LSB rms, a third at 400, a seventh at 430 and almost none from 500 (*Run 30: blanked-sample streak*). A lower ``BLANK_THR`` serves strong signals.
 - The sign correlator ends the STF early when an impulse falls in the STF, on about 2 % of option 1 frames in the model, more with multipath.
 - A per-sample detector capped at a few times the mean magnitude cannot tell impulses of 10 to 13 dB from OFDM peaks. Impulses in the LTF slots are blanked but never rebuilt, so the channel estimate degrades when one lands there.
 - One ``SOFT_SHIFT`` serves every modulation, so BPSK and QPSK soft values saturate much more often than 16-QAM ones.
@@ -546,9 +546,9 @@ From the freeze on, CI runs the coverage check with the bench, and an RTL change
    * - ``35b082b``
      - ``fft_cmul`` multiplies the low byte of each twiddle part by its two nibbles: the first register stage holds the high-byte product and the two nibble products of each of the four products, and the second sums them with the rounding constant. The outputs are the same bit for bit and the FFT's latency is unchanged.
      - The sign-off timing report of run 18 put the worst setup path at slow (-0.902 ns) from ``u_twiddle1`` into the low-byte products of ``u_multiply1``, about 30 cell levels and 7.2 ns of logic. At placement the change takes the worst setup path from -0.369 to -0.087 ns and the utilization from 53.40 to 53.79 % (run record *Run 20: FFT multiplier trials at placement*).
-   * - ``ccff198``, ``101a70b``, ``cbd159b``
-     - ``fe_blank`` moves the power estimate toward the threshold on a blanked sample, by at least 1 while below it, and takes the threshold from a mean level of at least 1. Before, a blanked sample left P unchanged. Nothing else in the front end changes.
-     - A frame about 33 dB or more above the idle noise at the reset ``BLANK_THR`` was blanked whole and ended in a header error packet. So was a frame after idle noise of about 2 LSB rms per component, where P fell below 16 and the threshold to 0, and, below ``BLANK_THR`` 24, a frame after quiet idle noise, where the update rounded to 0. The bench's ``strong_frames`` run fails on the first two versions, and the model's tests show the third loss.
+   * - ``ccff198``, ``101a70b``, ``cbd159b``, ``b57ed8d``
+     - ``fe_blank`` takes the threshold from a mean level of at least 1, and a blanked sample leaves the power estimate unchanged unless the seven samples before it on its channel were blanked too; then it takes the ordinary update. ``fe_timing`` keeps each channel's count of consecutive blanked samples. Before, every blanked sample left P unchanged. Nothing else in the front end changes.
+     - A frame about 33 dB or more above the idle noise at the reset ``BLANK_THR`` was blanked whole and ended in a header error packet, and so was a frame after idle noise of about 2 LSB rms per component, where P fell below 16 and the threshold to 0. The bench's ``strong_frames`` run fails on the frozen front end. The bench's ``steady_impulses`` run fails on the front end of ``cbd159b``, in which every blanked sample moved P toward the threshold, so that impulses raised it and later impulses passed.
 
 The release of decoded bits changed the RTL after the freeze, with design review row DR-14 and the rows of its review, DR-19 to DR-22, as its reason. It adds the pass 3 replay to ``pass_sched``, ``deint``, ``vit_dec``, ``vit_traceback`` and ``dp_packet``, the drop of data packets in a host reset to ``host_tx``, and takes the last symbol's header bits in ``hdr_parse``. The flow's synthesis of the sources of ``6019131`` has 76,989 logic cells, buffers and ties aside, and 12,263 registers, against 75,792 and 12,005 for the frozen RTL in the second full pass, so it adds 1.6 % of logic cells and 44,244 um\ :sup:`2` (2.3 %) of standard-cell area before placement. Scaled alike, the placed cells of the freeze would come to about 1.528 mm\ :sup:`2` and the utilization to about 53.1 %, inside the band of 52 ± 2 %, so the outline is kept. These are estimates until the next placement.
 
@@ -797,5 +797,9 @@ The reference model in ``model/`` is bit-exact to this specification. It generat
      - Option 1 MCS5 and MCS6 and option 2 MCS4 at an SNR where the payloads decode with errors. The expected bytes are the model receiver's own, so the run checks the datapath bit for bit.
    * - ``test=release_window``
      - Short frames at option 2 MCS0 (four symbols, fewer than the window, with the tail across a symbol boundary), option 1 MCS6 (a last packet of 334 bits), option 1 MCS1 and option 2 MCS4, with noise on the tones that carry the coded bits of the last three trellis steps of every payload symbol. The expected bytes are the transmitted PSDU. Decoded with the earlier rule, which sent each symbol's bits at once, every channel has wrong PSDU bits.
+   * - ``test=strong_frames``
+     - At the reset ``BLANK_THR``, option 1 frames far above the receiver's idle noise: on channel 1 one at 450 LSB rms per component over 8 LSB rms of noise and a second after an idle gap of 320 samples, on channel 2 one at 400 LSB rms with impulses in its payload, and on channel 0 one after idle noise of 2 LSB rms. Every frame is checked byte for byte, and ``FRAMES``, ``HDR_ERRORS`` and ``BLANKED`` are read at the end, ``BLANKED`` against the model's range over every search start and restart delay.
+   * - ``test=steady_impulses``
+     - At the reset ``BLANK_THR``, frames at a steady level with impulses, checked byte for byte: option 1 MCS3 frames through the model's impulse link at 2.5 impulses per 160 samples on channels 0 and 1, and an option 1 MCS6 frame at 260 LSB rms per component whose payload windows each carry 16 one-sample impulses at about 9 times its mean magnitude on channel 2. The counters are read as in ``test=strong_frames``. Decoded with a front end in which every blanked sample moves P toward the threshold, every channel has wrong PSDU bits.
 
 Project tests outside the bench cover the workload at ``ACS_UNITS`` 16 and 64, a model test in which the bits released in pass 3 equal those of one continuous decoding of the same soft values traced back at each symbol end, a model test in which the release rule has fewer bit errors than the earlier rule at option 2 MCS0 and option 1 MCS6, the BIST with a faulty macro model on every macro type and port, unit tests of the FFT, the decoder, the datapath, the front end and the host link, the model's own tests, a scan flush through every chain and a four-state reset simulation of the final netlist.

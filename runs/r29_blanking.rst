@@ -60,7 +60,7 @@ Layout
 
 The placement of ``ccff198`` differed from run 24's (-0.597 ns) on a path that the change does not touch. The new update path, from ``limit_q`` through the step to the channel's power register, is not among the failing paths at placement; the worst path through ``u_blank`` ends at ``limit_q[20]`` with +0.54 ns (``ccff198``, placement estimate).
 
-The repair's own figure counts its 0.1 ns setup margin. A separate read of the global-route database (``5_1_grt.odb`` with its guides and global-route parasitics, the slow corner, 2 threads) gives -0.68 ns and TNS -40.9 ns, with overflow 0. Run 24's record gives -0.595 ns and TNS -124.4 ns at the same point without saying which of the two measures it is; by the repair's own measure this run is 0.56 ns worse, and no separate read of run 24's database is left to compare. The run goes on to detailed routing and the ECO stage, whose figures will decide it. The detailed route had not ended when this record was written, so this run has no routed figure, stream or sign-off yet.
+The repair's own figure counts its 0.1 ns setup margin. A separate read of the global-route database (``5_1_grt.odb`` with its guides and global-route parasitics, the slow corner, 2 threads) gives -0.68 ns and TNS -40.9 ns, with overflow 0. Run 24's record gives -0.595 ns and TNS -124.4 ns at the same point without saying which of the two measures it is; by the repair's own measure this run is 0.56 ns worse, and no separate read of run 24's database is left to compare. The detailed route was stopped by the end of its session in its third iteration (the second optimization iteration), 60 % through with 20,324 violations. The run was not resumed: ``b57ed8d`` changes the front end again (issue 27, run 30), so every stage of this run is out of date. This run has no routed figure, stream or sign-off.
 
 Mutants
 -------
@@ -70,4 +70,4 @@ The first ``make ci`` on the new vectors (``70a92c9``) failed sign-off's mutant 
 Not checked
 -----------
 
-No layout of ``cbd159b`` has been routed, streamed or signed off. The port check of the falling-edge entry for ``smp_sync_i`` ran only in ``signoff run --early`` (ideal clocks, no parasitics). The cause given for survivor 21 is a guess, not checked. The model measurements above are single configurations of the model's channel, not a sweep of the receiver's whole range.
+No layout of ``cbd159b`` was routed, streamed or signed off. The port check of the falling-edge entry for ``smp_sync_i`` ran only in ``signoff run --early`` (ideal clocks, no parasitics). The cause given for survivor 21 is a guess, not checked. The model measurements above are single configurations of the model's channel, not a sweep of the receiver's whole range.

@@ -368,7 +368,7 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r25_buffer_rounds.rst
    * - run 29, the blanked-sample power update and ``smp_sync_i`` on the falling edge, from an empty build folder
      - ``cbd159b``
-     - global route and its repair; detailed route running when this record was written
+     - global route and its repair; detailed route stopped by the end of its session in its second optimization iteration (20,324 violations), not resumed, since ``b57ed8d`` changes the RTL
      - -1.159 (global-route repair, 0.1 ns margin)
      - -283.9 (same)
      - +0.03 (after the tree)
@@ -376,3 +376,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - \-
      - r29_blanking.rst
+   * - run 30, the blanked-sample streak and ``smp_sync_i`` on the falling edge, from an empty build folder
+     - ``b16f351``
+     - placement; the run goes on
+     - -0.635 (placement repair)
+     - -8.6 (same)
+     - \-
+     - \-
+     - \-
+     - \-
+     - r30_blank_streak.rst

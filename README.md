@@ -8,11 +8,11 @@ The picture is the final database of run 24 (run record runs/r24_delay_lines.rst
 
 ## Release 1.0
 
-Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss of that run stood in signoff/pending with its figure, cause and the attempts made, and the list now holds the misses of run 24. At the release, setup had had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The pad order, the drop maps and the integration notes' figures are those of the release run; run 21's `make handoff` gave the same pad order. The commits after `92dbd0f` add its records, the denser front-end fill near the keep-out, the clock trees balanced at global routing (run 18), the scan enable in the shift hold repair at global routing, a faster bench, an ECO stage that was run in the chain once (run 19) and is not taken, the twiddle multipliers' register cut with margins and clock-pin buffers at global routing (run 21, the latest whole `make signoff`), the ECO stage in the chain of `make signoff` with a denser fill near the keep-out (`bcd411f`; run 22 ran it and run 23 finished it), a keep-out check that reads the wells and implants (`983e0d0`), rows that keep the cells' wells out of the keep-out (`c264bf2`), route guides for the ECO stage's new nets (`5d028fe`), and an ECO stage that removes delay lines of packed buffers from the paths that fail setup and changes the drivers of extracted nets over a slew or capacitance limit (`9d93e68`, `5f7b4fd`; run 24, the latest whole `make signoff`), single-fanout buffers removed in rounds (`3d20d76`, run 25), a second ECO pass with the extraction read again during the repair (`63b19c3`, `d9fe0a9`, `3e3389d`; run 28, whose second pass was never measured), `.ci/run` taking numpy and pytest from the distribution where the interpreter refuses pip, and the front end's power update on blanked samples with the falling-edge input delays of `smp_sync_i` (`ccff198`, `101a70b`), which run 29 lays out.
+Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss of that run stood in signoff/pending with its figure, cause and the attempts made, and the list now holds the misses of run 24. At the release, setup had had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The pad order, the drop maps and the integration notes' figures are those of the release run; run 21's `make handoff` gave the same pad order. The commits after `92dbd0f` add its records, the denser front-end fill near the keep-out, the clock trees balanced at global routing (run 18), the scan enable in the shift hold repair at global routing, a faster bench, an ECO stage that was run in the chain once (run 19) and is not taken, the twiddle multipliers' register cut with margins and clock-pin buffers at global routing (run 21, the latest whole `make signoff`), the ECO stage in the chain of `make signoff` with a denser fill near the keep-out (`bcd411f`; run 22 ran it and run 23 finished it), a keep-out check that reads the wells and implants (`983e0d0`), rows that keep the cells' wells out of the keep-out (`c264bf2`), route guides for the ECO stage's new nets (`5d028fe`), and an ECO stage that removes delay lines of packed buffers from the paths that fail setup and changes the drivers of extracted nets over a slew or capacitance limit (`9d93e68`, `5f7b4fd`; run 24, the latest whole `make signoff`), single-fanout buffers removed in rounds (`3d20d76`, run 25), a second ECO pass with the extraction read again during the repair (`63b19c3`, `d9fe0a9`, `3e3389d`; run 28, whose second pass was never measured), `.ci/run` taking numpy and pytest from the distribution where the interpreter refuses pip, the front end's power update on blanked samples (`ccff198`, `101a70b`, `cbd159b`, `b57ed8d`) and the falling-edge input delays of `smp_sync_i` (`ccff198`), which run 30 lays out.
 
 ## Targets and results
 
-Every figure below comes from run 24 unless the row names another run. Run 24's RTL and constraints predate `ccff198` and `101a70b`, which change the front end's power update on blanked samples and time `smp_sync_i` against the falling edge of `smp_clk_i`, and the layout of the present sources (run 29, runs/r29_blanking.rst) had not reached sign-off when this was written, so the layout figures below are of the earlier front end. Run 24 is `make signoff NUM_CORES=12 SIGNOFF_JOBS=12` in a clean clone of `1a1a224` with an empty build folder, moved to `9d93e68` during its route stage and to `5f7b4fd` after its ECO stage stopped on a name lookup; the stages before the ECO stage kept their input hashes, so their results are those of a run from `5f7b4fd` (runs/r24_delay_lines.rst). Run 23's figures are in runs/r23_eco_opens.rst, run 21's in runs/r21_multiplier_cut.rst and the release run's in runs/r15_release.rst.
+Every figure below comes from run 24 unless the row names another run. Run 24's RTL and constraints predate `ccff198`, `101a70b`, `cbd159b` and `b57ed8d`, which change the front end's power update on blanked samples, and `ccff198`, which times `smp_sync_i` against the falling edge of `smp_clk_i`. The layout of the present sources (run 30, runs/r30_blank_streak.rst) had not reached sign-off when this was written, so the layout figures below are of the earlier front end. Run 24 is `make signoff NUM_CORES=12 SIGNOFF_JOBS=12` in a clean clone of `1a1a224` with an empty build folder, moved to `9d93e68` during its route stage and to `5f7b4fd` after its ECO stage stopped on a name lookup; the stages before the ECO stage kept their input hashes, so their results are those of a run from `5f7b4fd` (runs/r24_delay_lines.rst). Run 23's figures are in runs/r23_eco_opens.rst, run 21's in runs/r21_multiplier_cut.rst and the release run's in runs/r15_release.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Closed in run 24 (runs/r24_delay_lines.rst): the 13 open nets of the ECO stage (
 
 Open, each in signoff/pending with its attempts where sign-off measures it:
 
-- The layout of the present sources. Commits `ccff198`, `101a70b` and `cbd159b` change the front end's power update on blanked samples, so that a frame far above the idle noise, or after a quiet input, is no longer blanked whole, and time `smp_sync_i` against the falling edge of `smp_clk_i`. Run 29 lays them out (runs/r29_blanking.rst); it had not reached its sign-off when this was written, so no figure of the table above is of this front end, and the chip at this commit has no layout, stream or sign-off of its own.
+- The layout of the present sources. Commits `ccff198`, `101a70b`, `cbd159b` and `b57ed8d` change the front end's power update on blanked samples, so that a frame far above the idle noise, or after a quiet input, is no longer blanked whole, while impulses of up to seven samples leave the estimate unchanged; `ccff198` also times `smp_sync_i` against the falling edge of `smp_clk_i`. Run 29 laid out `cbd159b` and was stopped in detailed routing (runs/r29_blanking.rst). Run 30 lays out the present sources (runs/r30_blank_streak.rst); it had not reached its sign-off when this was written, so no figure of the table above is of this front end, and the chip at this commit has no layout, stream or sign-off of its own.
 
 - Setup at slow in func and mbist, -0.227 ns (103 endpoints, TNS -11.76 ns): the equalizer's `out_fifo` from `m_scale` (60 endpoints), then the Viterbi ACS unit's second bank and path metric, the Viterbi `cm_wdata`, four clock-gate enables, the metric bank, `u_multiply2` and `u_fe_timing`. The ECO stage removed 63 delay-line buffers (runs of packed single-fanout rebuffer cells that the setup repairs of the clock-tree and global-route stages make) and its sizing took its own estimate from -1.11 to -0.15 ns; the worst path at sign-off still carried four single-fanout buffers. Commit `3d20d76` removes shorter runs too, in up to four rounds, and run 25's ECO stage then read +0.04 ns in its own estimate but -0.19 ns (TNS -1.52 ns) in the flow's own extraction of its routed database: the resizer estimates the nets of each cell that it sizes from placement, which on the worst decoder path read 0.38 ns too optimistic. Commits `63b19c3`, `d9fe0a9` and `3e3389d` add a second ECO pass on the first pass's routed database and, after each sizing round, read the extraction again for the nets whose pins are unchanged and estimate the rest again. Run 27 showed the first pass's routed database at -0.19 ns (TNS -5.30 ns) before the last of these commits; run 28, with all of them, routed its first pass to -0.20 ns (TNS -5.13 ns) by the same measure, so sizing on the routed database does not close the decoder's worst paths; its second pass was stopped by the end of its session and never measured (runs/r25_buffer_rounds.rst). The repairs that make the delay lines are not changed.
 - Mutant 21 of sign-off's draw, the bits that `vit_traceback` writes to reversal-buffer group 2 (steps 32 to 47) stuck at 0, survives the bench. Those bits are the forward-order output of passes 1 and 2, which feed only the reconstruction of blanked samples, and of the last header symbol, whose steps 32 to 35 are tail bits of 0. It was not among the survivors of run 24 or run 12. The vectors chosen with the present front end blank fewer samples, which is the likely reason, not checked. It needs a run whose output depends on the reconstruction at those steps.
