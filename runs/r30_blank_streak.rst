@@ -16,6 +16,8 @@ Tests
 - The front-end unit bench's new steady-level segment on channel 2 passes on ``b57ed8d`` and fails with the front ends of ``cbd159b`` (the probe after a two-sample impulse is not blanked) and ``593c3c6`` (the lasting rise stays blanked).
 - The regenerated vectors changed the realizations of ``workload``, ``core_reset``, ``host_reset``, ``bist_packet``, ``low_snr`` and ``decoder_edges``; each passes on the bench. With its new stream, ``core_reset`` caught the mutant that never resets the FFT's ``frame_write_pointer`` with the reset at 22, 38, 46, 54 and 62 slots after the window's middle and not at 6, 14 and 30, so the reset moves back from 30 to 22.
 
+``make ci`` on ``8812b97`` passed: the bench's 12 runs (17 of 17 items) in 103 s, line and branch coverage 98.7 % and 97.9 %, mutants 27 of 30 in all modules and 18 of 20 in control logic, with one more of each draw proved equivalent by the command. Survivor 21 of the earlier draw (``vit_traceback``'s reversal-buffer bits 32 to 47 stuck at 0) is now caught by ``test=low_snr``, whose realization changed with the regenerated vectors; no run was written for it. The survivors are 22, 24, 27 and 93, argued equivalent in run 12's record, and 109 (``bist_req``), which the BIST unit bench kills.
+
 Model measurements
 ------------------
 

@@ -16,11 +16,11 @@ Every figure below comes from run 24 unless the row names another run. Run 24's 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, symbol end to its data packet | at most 15,900 cycles | 15,683 at ACS_UNITS 16, with the release rule's pass 3 replay | `make ci` on `af72293` (sign-off's bench figure) |
-| Throughput at ACS_UNITS 64 | at most 15,900 cycles | 7,926 | `make acs` in `make ci` on `af72293` |
-| Bench runs on the RTL | all pass, at most twelve, within the sign-off command's 40 s guideline | 11 of 11 pass (16 of 16 items); the runs took 100 s in all in `make ci` on `af72293` beside its other tests, and 133 s in run 24's sign-off run, over the guideline (open, below) | `make ci` on `af72293`, run 24 |
-| Line and branch coverage | at least 90 % each | 98.6 % and 97.8 % | `make ci` on `af72293` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20; of the survivors, `bist_req` of the BIST controller is killed only by its unit bench, four are argued equivalent in run 12's record, and the traceback's reversal-buffer bits 32 to 47 stuck at 0 is not caught (open, below) | `make ci` on `af72293` |
+| Throughput, symbol end to its data packet | at most 15,900 cycles | 15,686 at ACS_UNITS 16, with the release rule's pass 3 replay | `make ci` on `8812b97` (sign-off's bench figure) |
+| Throughput at ACS_UNITS 64 | at most 15,900 cycles | 7,923 | `make acs` in `make ci` on `8812b97` |
+| Bench runs on the RTL | all pass, at most twelve, within the sign-off command's 40 s guideline | 12 of 12 pass (17 of 17 items); the runs took 103 s in all in `make ci` on `8812b97` beside its other tests, and 133 s with eleven runs in run 24's sign-off run, over the guideline (open, below) | `make ci` on `8812b97`, run 24 |
+| Line and branch coverage | at least 90 % each | 98.7 % and 97.9 % | `make ci` on `8812b97` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20, one more of each draw proved equivalent by the command; of the survivors, `bist_req` of the BIST controller is killed only by its unit bench and four are argued equivalent in run 12's record | `make ci` on `8812b97` |
 | Synthesized size | at most 1.5 times the planned cells | 79,867 logic cells, buffers and ties aside (bar 96,000), 12,409 registers | run 24, `5f7b4fd` |
 | Core utilization | 52 % (band of 52 ± 2 %) | 53.74 % of the 2083 um core at placement, cells 1.556 mm² and macros 0.775 mm² (floorplan check) | run 24, `5f7b4fd` |
 | Die area | at most 8,088,336 um² | 8,088,336 um² (2844 um square) | run 24, `5f7b4fd` |
@@ -46,8 +46,7 @@ Open, each in signoff/pending with its attempts where sign-off measures it:
 - The layout of the present sources. Commits `ccff198`, `101a70b`, `cbd159b` and `b57ed8d` change the front end's power update on blanked samples, so that a frame far above the idle noise, or after a quiet input, is no longer blanked whole, while impulses of up to seven samples leave the estimate unchanged; `ccff198` also times `smp_sync_i` against the falling edge of `smp_clk_i`. Run 29 laid out `cbd159b` and was stopped in detailed routing (runs/r29_blanking.rst). Run 30 lays out the present sources (runs/r30_blank_streak.rst); it had not reached its sign-off when this was written, so no figure of the table above is of this front end, and the chip at this commit has no layout, stream or sign-off of its own.
 
 - Setup at slow in func and mbist, -0.227 ns (103 endpoints, TNS -11.76 ns): the equalizer's `out_fifo` from `m_scale` (60 endpoints), then the Viterbi ACS unit's second bank and path metric, the Viterbi `cm_wdata`, four clock-gate enables, the metric bank, `u_multiply2` and `u_fe_timing`. The ECO stage removed 63 delay-line buffers (runs of packed single-fanout rebuffer cells that the setup repairs of the clock-tree and global-route stages make) and its sizing took its own estimate from -1.11 to -0.15 ns; the worst path at sign-off still carried four single-fanout buffers. Commit `3d20d76` removes shorter runs too, in up to four rounds, and run 25's ECO stage then read +0.04 ns in its own estimate but -0.19 ns (TNS -1.52 ns) in the flow's own extraction of its routed database: the resizer estimates the nets of each cell that it sizes from placement, which on the worst decoder path read 0.38 ns too optimistic. Commits `63b19c3`, `d9fe0a9` and `3e3389d` add a second ECO pass on the first pass's routed database and, after each sizing round, read the extraction again for the nets whose pins are unchanged and estimate the rest again. Run 27 showed the first pass's routed database at -0.19 ns (TNS -5.30 ns) before the last of these commits; run 28, with all of them, routed its first pass to -0.20 ns (TNS -5.13 ns) by the same measure, so sizing on the routed database does not close the decoder's worst paths; its second pass was stopped by the end of its session and never measured (runs/r25_buffer_rounds.rst). The repairs that make the delay lines are not changed.
-- Mutant 21 of sign-off's draw, the bits that `vit_traceback` writes to reversal-buffer group 2 (steps 32 to 47) stuck at 0, survives the bench. Those bits are the forward-order output of passes 1 and 2, which feed only the reconstruction of blanked samples, and of the last header symbol, whose steps 32 to 35 are tail bits of 0. It was not among the survivors of run 24 or run 12. The vectors chosen with the present front end blank fewer samples, which is the likely reason, not checked. It needs a run whose output depends on the reconstruction at those steps.
-- The bench's runs took 100 s in `make ci` on `af72293` and 133 s in run 24 beside the sign-off run's other groups, and 56.6 s beside the flow in run 21, against the command's 40 s guideline. A profile of the bench (callgrind and perf on the sign-off command's own build) put about half of the time into the scheduling of the design's 236 gated clocks and a quarter into the clock-gate cell model, and 0.3 % into the testbench itself, so no testbench change was found that gains much; the ten runs took 141 s one at a time on the loaded machine this time, while commit `926e8c6` records 35.8 s one at a time at an instruction count within 0.4 % of today's build, so the difference is the machine's load, which was not measured.
+- The bench's twelve runs took 103 s in `make ci` on `8812b97`, and eleven runs took 133 s in run 24 beside the sign-off run's other groups, and 56.6 s beside the flow in run 21, against the command's 40 s guideline. A profile of the bench (callgrind and perf on the sign-off command's own build) put about half of the time into the scheduling of the design's 236 gated clocks and a quarter into the clock-gate cell model, and 0.3 % into the testbench itself, so no testbench change was found that gains much; the ten runs took 141 s one at a time on the loaded machine this time, while commit `926e8c6` records 35.8 s one at a time at an instruction count within 0.4 % of today's build, so the difference is the machine's load, which was not measured.
 - Workload power is 42.84 mW with the balance and clock-pin buffers. The BIST draws less (see the table).
 
 The chip is one flat level, so sign-off's timing is already flat, and no separate flat-timing script is needed.
