@@ -143,9 +143,35 @@ At MCS 3 and ``BLANK_THR`` 24, 5,151 of the 6,795 impulse samples inside frames 
 Layout
 ------
 
-``make signoff NUM_CORES=12 SIGNOFF_JOBS=12`` in a clean clone of ``b16f351`` (``b57ed8d``'s RTL, and the falling-edge input delays of ``smp_sync_i`` of ``ccff198``) with an empty build folder, started at 08:00. Placement's repair ended at -0.635 ns (TNS -8.6 ns), worst at the equalizer's ``out_fifo``; run 29 had -0.66 ns at the same point.
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=12`` in a clean clone of ``b16f351`` (``b57ed8d``'s RTL, and the falling-edge input delays of ``smp_sync_i`` of ``ccff198``) with an empty build folder, started at 08:00.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures (setup at slow)
+     - Run 29 at the same point
+   * - placement repair
+     - 08:23
+     - -0.635 ns, TNS -8.6 ns, worst at the equalizer's ``out_fifo``
+     - -0.66 ns, TNS -6.8 ns
+   * - clock tree and its repair
+     - 09:15
+     - -0.157 ns, TNS -0.7 ns, hold +0.03 ns after 54 hold buffers
+     - -0.36 ns, TNS -1.1 ns, hold +0.03 ns
+   * - global route and its repair (0.1 ns setup margin)
+     - 10:14
+     - -1.005 ns, TNS -187.3 ns, worst at the FFT's ``u_multiply1/lower_product``; 75 hold buffers; shift hold from -1.60 ns to 0.00 ns in three rounds; overflow 0
+     - -1.159 ns, TNS -283.9 ns
+   * - separate read of ``5_1_grt.odb`` (its guides and global-route parasitics, slow corner, 2 threads)
+     - 10:30
+     - -0.47 ns, TNS -46.1 ns, worst from the equalizer's ``q3_low`` to ``p3_81``
+     - -0.68 ns, TNS -40.9 ns
+
+The front end is far from the failing paths. In the separate read of the global-route database the worst setup paths into ``u_fe_timing`` end at ``blank_pulse[1]`` with +2.41 ns, the power estimate's ``power_update_q[16]`` with +0.74 ns, ``fe_wr_data[1]`` with +1.44 ns and the new ``streak`` registers with +3.19 ns. Run 24 missed at ``blank_pulse`` by 0.045 ns at sign-off; the figures here are before detailed routing and are not a sign-off figure. Detailed routing started at 10:14.
 
 Not checked
 -----------
 
-The layout figures beyond placement are not in this record yet. The model measurements are single configurations of the model's channel, not a sweep of the receiver's whole range.
+The layout figures after global routing are not in this record yet. The model measurements are single configurations of the model's channel, not a sweep of the receiver's whole range.

@@ -378,11 +378,11 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r29_blanking.rst
    * - run 30, the blanked-sample streak and ``smp_sync_i`` on the falling edge, from an empty build folder
      - ``b16f351``
-     - placement; the run goes on
-     - -0.635 (placement repair)
-     - -8.6 (same)
-     - \-
-     - \-
+     - global route and its repair; detailed route running when this record was written
+     - -1.005 (global-route repair, 0.1 ns margin); -0.47 in a separate read of its database
+     - -187.3 (same); -46.1
+     - +0.03 (after the tree)
+     - 0
      - \-
      - \-
      - r30_blank_streak.rst
