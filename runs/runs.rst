@@ -378,7 +378,7 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r29_blanking.rst
    * - run 30, the blanked-sample streak and ``smp_sync_i`` on the falling edge, from an empty build folder
      - ``b16f351``
-     - global route and its repair; detailed route running when this record was written
+     - detailed route with 0 violations; ECO stage running when this record was written
      - -1.005 (global-route repair, 0.1 ns margin); -0.47 in a separate read of its database
      - -187.3 (same); -46.1
      - +0.03 (after the tree)
