@@ -795,6 +795,8 @@ The reference model in ``model/`` is bit-exact to this specification. It generat
      - Every register, bad packets, back-to-back packets, reads while a BIST report holds the link, a core reset during a report, and the output timing in test mode.
    * - ``test=low_snr``
      - Option 1 MCS5 and MCS6 and option 2 MCS4 at an SNR where the payloads decode with errors. The expected bytes are the model receiver's own, so the run checks the datapath bit for bit.
+   * - ``test=decoder_edges``
+     - Option 1 frames whose payloads decode with errors: MCS3 on channel 1, coded from encoder state 30 instead of 0, and MCS5 and MCS6 with random tone bits at inner 16-QAM soft values near 14 on the other channels. The expected bytes are the model receiver's own. They change when the decoder starts state 30 at 72 instead of 64, or saturates inner I soft values of 16-QAM above 13 instead of 15. The decoder is busy with channel 0 while the jobs of channels 3 and 2 wait together, and the run checks that the symbols of channel 3 still leave first.
    * - ``test=release_window``
      - Short frames at option 2 MCS0 (four symbols, fewer than the window, with the tail across a symbol boundary), option 1 MCS6 (a last packet of 334 bits), option 1 MCS1 and option 2 MCS4, with noise on the tones that carry the coded bits of the last three trellis steps of every payload symbol. The expected bytes are the transmitted PSDU. Decoded with the earlier rule, which sent each symbol's bits at once, every channel has wrong PSDU bits.
    * - ``test=strong_frames``
