@@ -147,8 +147,14 @@ set_case_analysis 0 [get_pins u_pad_test_mode_i/p2c]
 # (run 23: _258644_/Y at 2.64 ns against 2.51 and place41552/X at 308 fF
 # against 300, slow corner, every mode, untouched by the repair). The driver of
 # each such net takes the next size if it is a buffer or an inverter; any
-# other driver gets a buffer that takes over its net's loads. Pad pins are left
-# to the pad cells' own limits.
+# other driver gets a buffer that takes over its net's loads. A macro's input
+# pin counts like a cell's (run 31: the sample memory's A_MEN at 0.69 ns
+# against 0.60, driven by an sg13g2_buf_8 about 300 um away, was passed over
+# in both passes). A pad's core-side output over its limit drives the core's
+# wire itself (run 31: host_clk_i's p2c at 1.23 ns against 1.2, into about
+# 930 um of wire to the host clock tree's first buffer), so its net gets an
+# sg13g2_buf_8 at the pad pin that takes over every load. The pins that face
+# the board are left to the pad cells' own limits.
 proc ::drv_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -171,9 +177,16 @@ proc ::drv_drivers {block} {
     set inst [$block findInst $plain]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {/ \\/ [ \\[ ] \\]} $plain]] }
     if {$inst eq "NULL"} { error "eco: no instance for the pin $name" }
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set type [[$inst getMaster] getType]
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL"} { error "eco: no pin for $name" }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    if {[string match PAD* $type]} {
+      if {[$iterm isOutputSignal]} { dict set ::drv_pads [$net getName] [list $net $iterm] }
+      continue
+    }
+    if {$type ni {CORE BLOCK} || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] $net] }
     }
@@ -181,6 +194,7 @@ proc ::drv_drivers {block} {
   return [dict values $drivers]
 }
 set drv_fixed 0
+set ::drv_pads [dict create]
 foreach pair [drv_drivers $block] {
   lassign $pair inst net
   set master [[$inst getMaster] getName]
@@ -194,6 +208,14 @@ foreach pair [drv_drivers $block] {
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name eco_drv$drv_fixed -net_name eco_drv_net$drv_fixed
   }
+  incr drv_fixed
+}
+foreach pair [dict values $::drv_pads] {
+  lassign $pair net iterm
+  set box [$iterm getBBox]
+  log_cmd insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+    -buffer_name eco_drv$drv_fixed -net_name eco_drv_net$drv_fixed
   incr drv_fixed
 }
 puts "eco: $drv_fixed drivers of extracted nets over a slew or capacitance limit changed"
