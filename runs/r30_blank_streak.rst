@@ -169,9 +169,9 @@ Layout
      - -0.47 ns, TNS -46.1 ns, worst from the equalizer's ``q3_low`` to ``p3_81``
      - -0.68 ns, TNS -40.9 ns
 
-The front end is far from the failing paths. In the separate read of the global-route database the worst setup paths into ``u_fe_timing`` end at ``blank_pulse[1]`` with +2.41 ns, the power estimate's ``power_update_q[16]`` with +0.74 ns, ``fe_wr_data[1]`` with +1.44 ns and the new ``streak`` registers with +3.19 ns. Run 24 missed at ``blank_pulse`` by 0.045 ns at sign-off; the figures here are before detailed routing and are not a sign-off figure. Detailed routing started at 10:14 and ended at 12:24: the first detailed route took 1 hour 50 minutes (46,944 violations after its first iteration, 0 after the last), the antenna repair then found 31 nets and inserted 55 diodes, and the incremental route after it ended with 0 violations. The ECO stage started at 12:25.
+The front end is far from the failing paths. In the separate read of the global-route database the worst setup paths into ``u_fe_timing`` end at ``blank_pulse[1]`` with +2.41 ns, the power estimate's ``power_update_q[16]`` with +0.74 ns, ``fe_wr_data[1]`` with +1.44 ns and the new ``streak`` registers with +3.19 ns. Run 24 missed at ``blank_pulse`` by 0.045 ns at sign-off; the figures here are before detailed routing and are not a sign-off figure. Detailed routing started at 10:14 and ended at 12:24: the first detailed route took 1 hour 50 minutes (46,944 violations after its first iteration, 0 after the last), the antenna repair then found 31 nets and inserted 55 diodes, and the incremental route after it ended with 0 violations. The ECO stage started at 12:25. The run's build folder was lost with its machine during the ECO stage, so run 30 has no ECO figure and no sign-off; run 31 (*Run 31: layout of the blanked-sample streak*) is the same command on the same inputs.
 
 Not checked
 -----------
 
-The layout figures after global routing are not in this record yet. The model measurements are single configurations of the model's channel, not a sweep of the receiver's whole range.
+The model measurements are single configurations of the model's channel, not a sweep of the receiver's whole range.

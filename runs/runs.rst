@@ -378,7 +378,7 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r29_blanking.rst
    * - run 30, the blanked-sample streak and ``smp_sync_i`` on the falling edge, from an empty build folder
      - ``b16f351``
-     - detailed route with 0 violations; ECO stage running when this record was written
+     - detailed route with 0 violations; its build folder was lost with its machine during the ECO stage, so it has no sign-off; run 31 repeats it
      - -1.005 (global-route repair, 0.1 ns margin); -0.47 in a separate read of its database
      - -187.3 (same); -46.1
      - +0.03 (after the tree)
@@ -386,3 +386,23 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - \-
      - \-
      - r30_blank_streak.rst
+   * - run 31, run 30's command and inputs on a new machine, from an empty build folder
+     - ``dc7ef8c``
+     - sign-off: ``SIGNOFF FAIL`` on slew at the sample memory's ``A_MEN`` and ``A_ADDR[2]`` and at ``host_clk_i``'s pad output; setup open; DRC clean, LVS matched
+     - -0.553
+     - -8.40
+     - +0.051 (fast), met in every mode
+     - 0
+     - clean; no antenna net; LVS matched
+     - 1.840
+     - r31_streak_layout.rst
+   * - run 32, run 31's stages to detailed routing with the ECO stage of ``1018b42``
+     - ``1018b42``
+     - both ECO passes; the first pass's own estimate showed no slew pin over; had not reached sign-off when this row was written
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r31_streak_layout.rst
