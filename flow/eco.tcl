@@ -145,16 +145,20 @@ set_case_analysis 0 [get_pins u_pad_test_mode_i/p2c]
 # Design rules on the extracted nets. repair_design judges a net by its
 # placement estimate and so passes nets whose extraction still breaks a limit
 # (run 23: _258644_/Y at 2.64 ns against 2.51 and place41552/X at 308 fF
-# against 300, slow corner, every mode, untouched by the repair). The driver of
-# each such net takes the next size if it is a buffer or an inverter; any
-# other driver gets a buffer that takes over its net's loads. A macro's input
-# pin counts like a cell's (run 31: the sample memory's A_MEN at 0.69 ns
-# against 0.60, driven by an sg13g2_buf_8 about 300 um away, was passed over
-# in both passes). A pad's core-side output over its limit drives the core's
-# wire itself (run 31: host_clk_i's p2c at 1.23 ns against 1.2, into about
-# 930 um of wire to the host clock tree's first buffer), so its net gets an
-# sg13g2_buf_8 at the pad pin that takes over every load. The pins that face
-# the board are left to the pad cells' own limits.
+# against 300, slow corner, every mode, untouched by the repair). The driver
+# of each such net takes the next size if it is a buffer or an inverter; any
+# other driver gets a buffer that takes over its net's loads. That buffer sits
+# at the load where the pin over its limit is the net's only load (run 32: the
+# sample memory's A_MEN, at 0.44 ns against 0.38 at fast behind an
+# sg13g2_buf_16 about 300 um away, got an sg13g2_buf_4 beside that driver),
+# else at the driver. A macro's input pin counts like a cell's (run 31: the
+# sample memory's A_MEN at 0.69 ns against 0.60, driven by an sg13g2_buf_8
+# about 300 um away, was passed over in both passes). A pad's core-side output
+# over its limit drives the core's wire itself (run 31: host_clk_i's p2c at
+# 1.23 ns against 1.2, into about 930 um of wire to the host clock tree's
+# first buffer), so its net gets an sg13g2_buf_8 at the pad pin that takes
+# over every load. The pins that face the board are left to the pad cells' own
+# limits.
 proc ::drv_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -164,6 +168,15 @@ proc ::drv_violators {} {
     if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
     }
+  }
+  return $pins
+}
+# the input pins of a net, antenna diodes aside
+proc ::loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isOutputSignal]
+        && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { lappend pins $iterm }
   }
   return $pins
 }
@@ -187,8 +200,11 @@ proc ::drv_drivers {block} {
       continue
     }
     if {$type ni {CORE BLOCK} || [$net getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] $net] }
+    # the pin over its limit, where it is the net's only load
+    set load ""
+    if {![$iterm isOutputSignal] && [llength [loads $net]] == 1} { set load $iterm }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [list [$driver getInst] $net $load] }
     }
   }
   return [dict values $drivers]
@@ -196,13 +212,18 @@ proc ::drv_drivers {block} {
 set drv_fixed 0
 set ::drv_pads [dict create]
 foreach pair [drv_drivers $block] {
-  lassign $pair inst net
+  lassign $pair inst net load
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size < 16} {
     set larger [lindex {1 2 4 8 16} [expr {[lsearch {1 2 4 8 16} $size] + 1}]]
     log_cmd replace_cell [$inst getName] sg13g2_${kind}_$larger
   } else {
     lassign [$inst getLocation] x y
+    if {$load ne ""} {
+      set box [$load getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
     # without a name the command crashes in the name maker
     log_cmd insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
