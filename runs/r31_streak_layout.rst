@@ -116,7 +116,14 @@ Own checks and hand-off views
 
 After the sign-off run, ``make signoff`` ran the project's own checks on run 31's final netlist, database and stream, each with its refusal of a bad input, and all passed: scan flush through 8 chains and 12,427 flip-flops (1,618 shift cycles), the BIST on the netlist (``mbist_done_o`` at 235.8 us, every macro passed), the four-state reset check, the floorplan rules (utilization 53.94 % of the 2083 um core, cells 1.565 mm² and macros 0.775 mm²), the routed layers (106,553 of 106,595 signal and clock nets on Metal1 to Metal5, 42 port pins above, each a bond pad), the keep-out on the stream, the current density, and the BIST power (39.32 mW against the workload's 42.48 mW). ``make handoff`` wrote its 22 files. The layout picture and drop maps in ``runs/`` are this run's (``make picture``, ``make handoff-docs``); the pad order that ``make handoff-docs`` wrote differs from the committed one only in its first line, so the committed table stays.
 
+The first pass's routed database, extracted by the second pass, read -0.65 ns (TNS -10.11 ns) and showed ``host_clk_i``'s ``p2c`` and ``A_ADDR[2]`` within their limits, but ``A_MEN`` still at 0.44 ns against 0.38 at fast, behind the new ``sg13g2_buf_16`` about 300 um away. The second pass then put an ``sg13g2_buf_4`` beside that driver, which leaves the long wire driven by the weaker cell; its own estimate ended at -0.41 ns (TNS -6.50 ns), shift +0.20 ns, 476 nets touched. Run 32 was stopped at 18:28 during the second pass's route.
+
+Run 33: the buffer at the load
+------------------------------
+
+Commit ``9fb9a00`` places that buffer at the pin over its limit where the pin is its net's only load (antenna diodes aside), so the driver drives the long wire into the buffer and the buffer a short wire into the pin. Run 33 is ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12`` in a clean clone of ``9fb9a00`` with a copy of run 31's build folder, started at 18:29; the stages to detailed routing kept their hashes.
+
 Not checked
 -----------
 
-Run 32 had not reached its sign-off when this record was written, so the effect of ``1018b42`` on the signed-off slew, setup and hold is not known.
+Run 33 had not reached its sign-off when this record was written, so the effect of ``1018b42`` and ``9fb9a00`` on the signed-off slew, setup and hold is not known. Run 32's second pass was not routed, extracted or signed off.

@@ -398,7 +398,17 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - r31_streak_layout.rst
    * - run 32, run 31's stages to detailed routing with the ECO stage of ``1018b42``
      - ``1018b42``
-     - both ECO passes; the first pass's own estimate showed no slew pin over; had not reached sign-off when this row was written
+     - first ECO pass routed, second pass stopped in its route for run 33; ``A_MEN`` still 0.44 ns against 0.38 at fast after the first pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r31_streak_layout.rst
+   * - run 33, run 31's stages to detailed routing with the ECO stage of ``9fb9a00``
+     - ``9fb9a00``
+     - ECO stage running when this row was written
      - \-
      - \-
      - \-

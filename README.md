@@ -8,7 +8,7 @@ The picture is the final database of run 31 (run record runs/r31_streak_layout.r
 
 ## Release 1.0
 
-Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss of that run stood in signoff/pending with its figure, cause and the attempts made, and the list now holds the misses of run 31. At the release, setup had had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The pad order and the integration notes' figures are those of the release run, and runs 21 and 31 gave the same pad order; the drop maps in runs/ are run 31's. The commits after `92dbd0f` add its records, the denser front-end fill near the keep-out, the clock trees balanced at global routing (run 18), the scan enable in the shift hold repair at global routing, a faster bench, an ECO stage that was run in the chain once (run 19) and is not taken, the twiddle multipliers' register cut with margins and clock-pin buffers at global routing (run 21, the latest whole `make signoff`), the ECO stage in the chain of `make signoff` with a denser fill near the keep-out (`bcd411f`; run 22 ran it and run 23 finished it), a keep-out check that reads the wells and implants (`983e0d0`), rows that keep the cells' wells out of the keep-out (`c264bf2`), route guides for the ECO stage's new nets (`5d028fe`), and an ECO stage that removes delay lines of packed buffers from the paths that fail setup and changes the drivers of extracted nets over a slew or capacitance limit (`9d93e68`, `5f7b4fd`; run 24, the latest whole `make signoff`), single-fanout buffers removed in rounds (`3d20d76`, run 25), a second ECO pass with the extraction read again during the repair (`63b19c3`, `d9fe0a9`, `3e3389d`; run 28, whose second pass was never measured), `.ci/run` taking numpy and pytest from the distribution where the interpreter refuses pip, the front end's power update on blanked samples (`ccff198`, `101a70b`, `cbd159b`, `b57ed8d`) the falling-edge input delays of `smp_sync_i` (`ccff198`), which run 31 lays out and signs off (runs/r31_streak_layout.rst), and the ECO stage's design-rule step on macro input pins and pads' core-side outputs (`1018b42`, run 32).
+Release 1.0 is commit `92dbd0f`, tagged `v1.0`. The chip is **not signed off**: one `make signoff` from a clean checkout of that commit ended in `SIGNOFF FAIL`, and so did the `signoff run signoff/ofdmrx_chip.toml --release` that followed it on the same build (run record runs/r15_release.rst). Every miss of that run stood in signoff/pending with its figure, cause and the attempts made, and the list now holds the misses of run 31. At the release, setup had had three attempts and the antenna nets two; hold, slew, capacitance and clock-pin slew have had the repairs at placement, after the tree and at global routing, but no finished repair on routed parasitics, so the release was cut before every miss had three well-founded attempts. The hand-off views of that run (`make handoff`) are what this release delivers, with the integration notes in doc/ (*Integration*). The pad order and the integration notes' figures are those of the release run, and runs 21 and 31 gave the same pad order; the drop maps in runs/ are run 31's. The commits after `92dbd0f` add its records, the denser front-end fill near the keep-out, the clock trees balanced at global routing (run 18), the scan enable in the shift hold repair at global routing, a faster bench, an ECO stage that was run in the chain once (run 19) and is not taken, the twiddle multipliers' register cut with margins and clock-pin buffers at global routing (run 21, the latest whole `make signoff`), the ECO stage in the chain of `make signoff` with a denser fill near the keep-out (`bcd411f`; run 22 ran it and run 23 finished it), a keep-out check that reads the wells and implants (`983e0d0`), rows that keep the cells' wells out of the keep-out (`c264bf2`), route guides for the ECO stage's new nets (`5d028fe`), and an ECO stage that removes delay lines of packed buffers from the paths that fail setup and changes the drivers of extracted nets over a slew or capacitance limit (`9d93e68`, `5f7b4fd`; run 24, the latest whole `make signoff`), single-fanout buffers removed in rounds (`3d20d76`, run 25), a second ECO pass with the extraction read again during the repair (`63b19c3`, `d9fe0a9`, `3e3389d`; run 28, whose second pass was never measured), `.ci/run` taking numpy and pytest from the distribution where the interpreter refuses pip, the front end's power update on blanked samples (`ccff198`, `101a70b`, `cbd159b`, `b57ed8d`) the falling-edge input delays of `smp_sync_i` (`ccff198`), which run 31 lays out and signs off (runs/r31_streak_layout.rst), and the ECO stage's design-rule step on macro input pins and pads' core-side outputs (`1018b42`, `9fb9a00`; runs 32 and 33).
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ The layout of the present sources for issues 23 and 27 is run 31's: the front en
 
 Open, each in signoff/pending with its attempts where sign-off measures it:
 
-- Slew in every mode, from run 31: the sample memory `u_smp_mem1`'s `A_MEN` and `A_ADDR[2]` at every corner (0.689 ns against 0.595 at slow) and `host_clk_i`'s pad output `p2c` at slow (1.227 ns against 1.2), into about 930 um of wire. Both ECO passes saw these pins over their limits and skipped them, because the design-rule step on extracted nets served only pins of standard cells. Commit `1018b42` sizes or buffers the drivers of macro input pins and puts a buffer at a pad's core-side output. Run 32 runs it on run 31's routed database (`make signoff NUM_CORES=12 SIGNOFF_JOBS=12` on `1018b42`, with run 31's stages to detailed routing kept): its first ECO pass sized the two memory drivers and buffered `host_clk` at the pad, and its own estimate then showed none of these pins over. Run 32 had not reached sign-off when this was written, so the chip at this commit has no signed-off layout of its own; run 31's stream is of `dc7ef8c`.
+- Slew in every mode, from run 31: the sample memory `u_smp_mem1`'s `A_MEN` and `A_ADDR[2]` at every corner (0.689 ns against 0.595 at slow) and `host_clk_i`'s pad output `p2c` at slow (1.227 ns against 1.2), into about 930 um of wire. Both ECO passes saw these pins over their limits and skipped them, because the design-rule step on extracted nets served only pins of standard cells. Commit `1018b42` sizes or buffers the drivers of macro input pins and puts a buffer at a pad's core-side output; in run 32 its first ECO pass fixed `p2c` and `A_ADDR[2]` but left `A_MEN` at 0.44 ns against 0.38 at fast behind an `sg13g2_buf_16` 300 um away. Commit `9fb9a00` then places the buffer at a pin that is its net's only load. Run 33 runs both on run 31's routed database (`make signoff NUM_CORES=12 SIGNOFF_JOBS=12` on `9fb9a00`, with run 31's stages to detailed routing kept) and had not reached sign-off when this was written, so the chip at this commit has no signed-off layout of its own; run 31's stream is of `dc7ef8c` (runs/r31_streak_layout.rst).
 - Setup at slow in func and mbist, -0.553 ns in run 31 (90 endpoints, TNS -8.40 ns): the FFT's `u_multiply1` (-0.553 ns), `u_delay5` (-0.387 ns) and `u_stage6`, the channel arbiter's `mem_din` (-0.343 ns), the equalizer's `out_fifo` from `m_scale` (-0.130 ns, 51 endpoints), the BIST controller's `br_data` and the Viterbi decoder (-0.090 ns at most). The worst path ends in an `sg13g2_xnor2_1` that drives 119 fF of wire with 1.22 ns of delay; the kit has no larger XNOR and the ECO stage sizes without buffering, so its two passes left that stage as it was. Run 24, on the earlier front end, signed off -0.227 ns (103 endpoints), worst at the equalizer's `out_fifo`. The ECO stage removes delay lines of packed single-fanout buffers, sizes on the extraction, and reads the extraction again after each sizing round (`63b19c3`, `d9fe0a9`, `3e3389d`); run 25 read -0.19 ns and run 28 -0.20 ns after a first pass by the flow's own extraction, and run 31 signed off -0.553 ns after both passes, so sizing on the routed database does not close these paths (runs/r25_buffer_rounds.rst, runs/r31_streak_layout.rst). What is left is a buffer on such long nets where the driver has no larger size, and a register stage in the FFT multiplier, the equalizer or the Viterbi ACS unit, an RTL change with the sign-off report as its reason.
 - The bench's twelve runs took 44 s in run 31's sign-off run and 103 s in `make ci` on `8812b97` beside its other tests, against the command's 40 s guideline. A profile of the bench (callgrind and perf on the sign-off command's own build) put about half of the time into the scheduling of the design's 236 gated clocks and a quarter into the clock-gate cell model, and 0.3 % into the testbench itself, so no testbench change was found that gains much.
 - Workload power is 42.48 mW with the balance and clock-pin buffers (run 31). The BIST draws less (see the table).
