@@ -98,6 +98,8 @@ Sign-off
      - 12 of 12 runs (17 of 17 items), 44 s in all
      - 11 runs in 133 s
 
+With the pending rows of ``1ad129d`` (setup at slow in func and mbist, and slew in every mode), ``signoff run signoff/ofdmrx_chip.toml --only electrical,slack`` on run 31's build gave both groups open and no other miss.
+
 The sign-off's ``sdc``, ``constrained`` and ``clocks`` groups passed with ``smp_sync_i``'s input delays set against the falling edge of ``smp_clk_i`` in every mode that times the sample pins, so the port check accepts that entry.
 
 Of the 90 failing endpoints at slow, 51 are the equalizer's ``out_fifo`` (worst -0.130 ns, from ``m_scale``), 24 lie in the FFT (``u_multiply1`` -0.553 ns and -0.349 ns, ``u_delay5`` -0.387 ns, ``u_stage6`` -0.086 ns), 13 in the Viterbi decoder (-0.090 ns at most), one in the channel arbiter's ``mem_din`` (-0.343 ns) and one in the BIST controller's ``br_data`` (-0.129 ns). The front end meets setup at slow: its worst endpoint is ``u_blank/limit_q[20]`` at +0.172 ns, ``power_update_q[16]`` is at +0.845 ns and ``blank_pulse[3]`` at +0.941 ns, where run 24 missed ``blank_pulse`` by 0.045 ns.
