@@ -5,14 +5,14 @@ RUNS = workload opt2_low opt1_mix core_reset host_reset bist_packet regs low_snr
 SIM_JOBS ?= 6
 
 .PHONY: picture ci ci-sim ci-flow model-test vectors vectors-check unit function bench mutants acs \
-  reset4 current-density keepout bist-power bist-power-run routed-layers-final synth floorplan place check-floorplan check-floorplan-bad early \
+  reset4 current-density keepout antenna antenna-final bist-power bist-power-run routed-layers-final synth floorplan place check-floorplan check-floorplan-bad early \
   signoff gds $(FINAL_CHECKS) handoff handoff-test handoff-docs
 
 # the simulation side and the flow side run side by side
 ci:
 	$(MAKE) -j2 ci-sim ci-flow
 
-ci-sim: model-test vectors-check unit function acs reset4 current-density keepout bist-power handoff-test
+ci-sim: model-test vectors-check unit function acs reset4 current-density keepout antenna bist-power handoff-test
 
 ci-flow: check-floorplan check-floorplan-bad early
 
@@ -45,6 +45,9 @@ current-density:
 keepout:
 	$(MAKE) -C tests/keepout test negative
 
+antenna:
+	$(MAKE) -C tests/antenna test negative
+
 bist-power:
 	$(MAKE) -C tests/bist_power test negative
 
@@ -76,7 +79,9 @@ early: check-floorplan
 
 # The level from the committed sources to the stream, then every sign-off group
 # and the project's own checks on the final database, netlist and stream. A
-# failing check does not stop the others, and the target fails at the end.
+# failing check does not stop the others, and the target fails at the end. The
+# antenna check on the stream runs beside the sign-off run, since it takes over
+# half an hour on four threads.
 FINAL = $(RESULTS)/6_final
 SCAN_CHAINS = build/flow/reports/ihp-sg13g2/ofdmrx_chip/base/scan_chains.txt
 SIGNOFF_JOBS ?= 8
@@ -86,11 +91,14 @@ gds:
 	$(MAKE) -C flow gds
 
 signoff: gds
-	@status=0; \
+	@status=0; mkdir -p build/antenna; \
+	$(MAKE) --no-print-directory antenna-final > build/antenna/final.out 2>&1 & antenna=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(FINAL_CHECKS) handoff; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	wait $$antenna || { echo "make signoff: antenna-final failed"; status=1; }; \
+	cat build/antenna/final.out; \
 	exit $$status
 
 scan-flush:
@@ -120,6 +128,11 @@ routed-layers-final:
 
 keepout-final:
 	$(MAKE) -C tests/keepout final negative GDS=$(FINAL).gds
+
+# gate antenna ratios on the stream, the macros' own metal and gates included,
+# with a diode or driver counted only from the metal that joins it
+antenna-final:
+	$(MAKE) -C tests/antenna final GDS=$(FINAL).gds
 
 current-density-final:
 	$(MAKE) -C tests/current_density check negative RUN=build/signoff/ofdmrx_chip

@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/sdc/func.sdc $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR
 PLACE_INPUTS = $(FLOW_DIR)/place_checks.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/config.mk
 CTS_INPUTS = $(FLOW_DIR)/clock_macros.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/sdc/func.sdc $(FLOW_DIR)/config.mk
 CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts_design.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/sdc/shift.sdc $(FLOW_DIR)/config.mk
-GRT_INPUTS = $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/global_route_antennas.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/config.mk
+GRT_INPUTS = $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/global_route_antennas.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/config.mk
 ROUTE_INPUTS = $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/config.mk
 ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_keep.py $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/keepout.tcl \
   $(FLOW_DIR)/sdc/shift.sdc $(FLOW_DIR)/config.mk

@@ -138,6 +138,8 @@ foreach pad [$block getInsts] {
     -buffer_name $name -net_name ${name}_net -location $location
   puts "keep-out: [$pad getName] driven from a buffer at $location"
 }
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes
 detailed_placement
 
 # nets whose pins span the keep-out
