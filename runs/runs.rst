@@ -426,3 +426,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - clean; no antenna net; LVS matched
      - 1.840
      - r34_heavy_stages.rst
+   * - run 35, ``make signoff`` from an empty build folder with antenna diodes at the SRAM macros
+     - ``b617a2e``
+     - sign-off: ``SIGNOFF OPEN``, ``slack`` open on setup at slow alone; DRC clean, LVS matched; the stricter antenna check on the stream fails on four standard-cell nets at 200.10 to 200.45, none at a macro
+     - -0.215
+     - -3.69
+     - +0.049 (fast), met in every mode
+     - 0
+     - clean; no antenna net in check_antennas; LVS matched
+     - 1.861
+     - r35_macro_diodes.rst
