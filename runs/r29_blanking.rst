@@ -1,7 +1,7 @@
 Run 29: front end with the blanked-sample power update
 =======================================================
 
-A frame far above the receiver's idle noise was blanked whole at the reset ``BLANK_THR``. The power estimate P starts from 0 at each STF search and settles on the idle noise. When the frame arrived, every sample met 4 m > L, and a blanked sample left P unchanged, so P never rose and the frame was stored as zeros. In the model, the issue's frame (option 1 MCS 2, 350 LSB rms per component over 8 LSB rms of idle noise, ``BLANK_THR`` 0x18) had 1,430 samples blanked and ended in the header error packet ``41 00 00 00 00 00``.
+A frame far above the receiver's idle noise was blanked whole at the reset ``BLANK_THR``. The power estimate P starts from 0 at each STF search and settles on the idle noise. When the frame arrived, every sample met 4 m > L, and a blanked sample left P unchanged, so P never rose and the frame was stored as zeros. In the model, a strong frame (option 1 MCS 2, 350 LSB rms per component over 8 LSB rms of idle noise, ``BLANK_THR`` 0x18) had 1,430 samples blanked and ended in the header error packet ``41 00 00 00 00 00``.
 
 Fix
 ---
@@ -16,7 +16,7 @@ Three commits change ``fe_blank`` and the model alike:
      - Loss that it removes
    * - ``ccff198``
      - A blanked sample moves P toward the threshold level, P ← P + ((4 L - P) >> 6).
-     - The issue's frame decodes with 68 samples blanked.
+     - The strong frame at 350 LSB rms decodes with 68 samples blanked.
    * - ``101a70b``
      - The threshold takes max(P >> 4, 1).
      - After idle noise of about 2 LSB rms, the floor rounding of the update took P below 16, the threshold to 0, and every later sample was blanked.
@@ -29,7 +29,7 @@ The same commits' first one sets the input delays of ``smp_sync_i`` against the 
 Bench
 -----
 
-The new bench run ``strong_frames`` holds the issue's frame and a second frame on channel 1 after an idle gap of 320 samples, a frame with impulses in its payload on channel 2 at 400 LSB rms, and a frame on channel 0 after idle noise of 2 LSB rms, each checked byte for byte, with the counters read at the end. With ``fe_blank`` from ``593c3c6`` (before the fix) channels 1 and 2 send header error packets, and with the one from ``897ce6e`` (``ccff198``'s RTL) channel 0 does.
+The new bench run ``strong_frames`` holds that strong frame and a second frame on channel 1 after an idle gap of 320 samples, a frame with impulses in its payload on channel 2 at 400 LSB rms, and a frame on channel 0 after idle noise of 2 LSB rms, each checked byte for byte, with the counters read at the end. With ``fe_blank`` from ``593c3c6`` (before the fix) channels 1 and 2 send header error packets, and with the one from ``897ce6e`` (``ccff198``'s RTL) channel 0 does.
 
 The regenerated vectors of the other runs changed in seven of ten runs at ``ccff198``; ``101a70b`` and ``cbd159b`` changed none of them.
 
@@ -60,7 +60,7 @@ Layout
 
 The placement of ``ccff198`` differed from run 24's (-0.597 ns) on a path that the change does not touch. The new update path, from ``limit_q`` through the step to the channel's power register, is not among the failing paths at placement; the worst path through ``u_blank`` ends at ``limit_q[20]`` with +0.54 ns (``ccff198``, placement estimate).
 
-The repair's own figure counts its 0.1 ns setup margin. A separate read of the global-route database (``5_1_grt.odb`` with its guides and global-route parasitics, the slow corner, 2 threads) gives -0.68 ns and TNS -40.9 ns, with overflow 0. Run 24's record gives -0.595 ns and TNS -124.4 ns at the same point without saying which of the two measures it is; by the repair's own measure this run is 0.56 ns worse, and no separate read of run 24's database is left to compare. The detailed route was stopped by the end of its session in its third iteration (the second optimization iteration), 60 % through with 20,324 violations. The run was not resumed: ``b57ed8d`` changes the front end again (issue 27, run 30), so every stage of this run is out of date. This run has no routed figure, stream or sign-off.
+The repair's own figure counts its 0.1 ns setup margin. A separate read of the global-route database (``5_1_grt.odb`` with its guides and global-route parasitics, the slow corner, 2 threads) gives -0.68 ns and TNS -40.9 ns, with overflow 0. Run 24's record gives -0.595 ns and TNS -124.4 ns at the same point without saying which of the two measures it is; by the repair's own measure this run is 0.56 ns worse, and no separate read of run 24's database is left to compare. The detailed route was stopped by the end of its session in its third iteration (the second optimization iteration), 60 % through with 20,324 violations. The run was not resumed: ``b57ed8d`` changes the front end again (run 30), so every stage of this run is out of date. This run has no routed figure, stream or sign-off.
 
 Mutants
 -------

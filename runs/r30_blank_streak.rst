@@ -23,7 +23,7 @@ Model measurements
 
 The scripts in ``runs/r30_blank_streak/`` decode with the project's model; each states its stream in its docstring and takes its output file as its argument. "Exact" is a frame whose header packet and data are received byte for byte.
 
-Strong frames after idle noise (``part1a_strong_frame.py``): issue 23's frame, option 1 MCS 2 with 3 bytes, at 350 and 450 LSB rms per component, after 1, 2 and 8 LSB rms of idle noise, 10 seeds, so 60 frames per ``BLANK_THR``:
+Strong frames after idle noise (``part1a_strong_frame.py``): the strong frame of run 29's record, option 1 MCS 2 with 3 bytes, at 350 and 450 LSB rms per component, after 1, 2 and 8 LSB rms of idle noise, 10 seeds, so 60 frames per ``BLANK_THR``:
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ Impulses in strong frames at ``BLANK_THR`` 24 (``part2_strong_impulses.py``): tw
      - 54
      - 54
 
-The issue's model case (``part3_issue_case.py``): link at 28 dB SNR and 2.5 impulses per 160 samples, RMS 128, six option 1 frames of 100 bytes per channel 40 samples apart, seeds 0 to 2, 72 frames; frames exact:
+Impulse link at a steady level (``part3_impulse_link.py``): link at 28 dB SNR and 2.5 impulses per 160 samples, RMS 128, six option 1 frames of 100 bytes per channel 40 samples apart, seeds 0 to 2, 72 frames; frames exact:
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,7 @@ The issue's model case (``part3_issue_case.py``): link at 28 dB SNR and 2.5 impu
      - 12
      - 25
 
-At MCS 3 and ``BLANK_THR`` 24, 5,151 of the 6,795 impulse samples inside frames are blanked by this rule and by ``593c3c6``'s, 4,560 by ``cbd159b``'s. In these streams no run of eight blanked samples occurs, so this rule and ``593c3c6``'s give the same packets and, in the three cases compared sample by sample, the same blank flags. The realization is not the issue's own, whose draw order is not known, so the counts differ from the issue's by a few frames; the order of the rules is the same.
+At MCS 3 and ``BLANK_THR`` 24, 5,151 of the 6,795 impulse samples inside frames are blanked by this rule and by ``593c3c6``'s, 4,560 by ``cbd159b``'s. In these streams no run of eight blanked samples occurs, so this rule and ``593c3c6``'s give the same packets and, in the three cases compared sample by sample, the same blank flags. The counts are those of the draws that the script's docstring gives.
 
 Layout
 ------

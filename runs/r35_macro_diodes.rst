@@ -1,7 +1,7 @@
 Run 35: antenna diodes at the SRAM macros
 =========================================
 
-Issue 34 reported six nets on the stream of ``7f58f2d`` over the antenna ratio limit of 200 of the technology LEF, all at SRAM inputs (``B_BIST_ADDR[1]`` of ``u_fft_dly1`` at 259 on Metal3, five more from 221 to 246), measured with the macros' own metal and gates, where the sign-off command's antenna check (check_antennas on the routed database) found none. Run 35 lays the chip out with diodes at the macros and runs a stricter antenna check on the stream.
+A stricter antenna check of the stream of ``7f58f2d`` found six nets over the antenna ratio limit of 200 of the technology LEF, all at SRAM inputs (``B_BIST_ADDR[1]`` of ``u_fft_dly1`` at 259 on Metal3, five more from 221 to 246), measured with the macros' own metal and gates and a diode or driver counted only from the metal that joins it, where the sign-off command's antenna check (check_antennas on the routed database) found none. Run 35 lays the chip out with diodes at the macros and runs a stricter antenna check on the stream.
 
 The change
 ----------

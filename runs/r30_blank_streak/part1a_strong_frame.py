@@ -1,4 +1,4 @@
-"""Part 1a: issue 23's strong frame after idle receiver noise, by BLANK_THR.
+"""Part 1a: a strong frame after idle receiver noise, by BLANK_THR.
 
 Stream per (seed, level): rng = np.random.default_rng(seed); one frame
 tx.build_frame(1, 2, 3 random bytes, seed_index=2) placed at sample 1100 on

@@ -1,4 +1,4 @@
-"""Part 3: the issue's model case under the new, cbd159b and 593c3c6 rules.
+"""Part 3: an impulse link at a steady level under the new, cbd159b and 593c3c6 rules.
 
 Stream per (seed, MCS): rng = np.random.default_rng(seed); for channel c = 0..3,
 for frame k = 0..5: tx.build_frame(1, MCS, rng.integers(0, 256, 100) bytes,

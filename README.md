@@ -34,20 +34,20 @@ Every layout figure below comes from run 35 unless the row names another run. Ru
 | Workload power | recorded | 42.83 mW, sustained decoding after the power-on BIST, 28.08 mW of it in the clock network by the sign-off's clock figure | run 35, `b617a2e` |
 | BIST power | below the workload's | 39.68 mW against the workload's 42.83 mW | run 35 (`make signoff`'s BIST power run), `b617a2e` |
 | DRC and LVS of the final GDS | clean | DRC clean, LVS matched, no antenna net in the sign-off's check | run 35, `b617a2e` |
-| Antenna ratios on the stream, macros' own layout included | at most the technology LEF's 200 | no SRAM pin and no gate that an SRAM drives over; 8 gates on four standard-cell nets at 200.10 to 200.45 (open, below); issue 34 reported 259 at most on `7f58f2d`'s stream | run 35 (`make antenna-final`), `b617a2e` |
+| Antenna ratios on the stream, macros' own layout included | at most the technology LEF's 200 | no SRAM pin and no gate that an SRAM drives over; 8 gates on four standard-cell nets at 200.10 to 200.45 (open, below) | run 35 (`make antenna-final`), `b617a2e` |
 | BIST and scan shift on the final netlist | pass | BIST passes (done at 235.8 us); 8 chains, 12,427 flip-flops flush | run 35, `b617a2e` |
 | Four-state reset, keep-out, floorplan rules, routed layers, current density on the final design | pass | pass in run 35's own checks, the keep-out check reading the wells and implants | run 35, `b617a2e` |
 
 ## Status
 
-Closed in run 35 (runs/r35_macro_diodes.rst): the antenna faults at SRAM inputs of issue 34. Global routing puts a diode beside every signal input of an SRAM and every gate input that an SRAM output drives (2,924 in run 35), and the project's stricter antenna check finds no SRAM pin and no gate that an SRAM drives over the limit on run 35's stream. Closed in run 34 (runs/r34_heavy_stages.rst): the slew of the sample memory's `A_MEN` and `A_ADDR[2]` and of `host_clk_i`'s pad output, and the setup misses that run 31 added in the channel arbiter's `mem_din` and the BIST controller's `br_data`. Closed in run 24 (runs/r24_delay_lines.rst): the 13 open nets of the ECO stage, the slew and capacitance pins at slow, the shift output `mbist_done_o`, and the NWell slivers in the keep-out. Earlier runs closed the density window over the keep-out (run 23), hold, clock-pin slew and slew at typical and fast (run 21, runs/r21_multiplier_cut.rst).
+Global routing puts a diode beside every signal input of an SRAM and every gate input that an SRAM output drives (2,924 in run 35), and the project's stricter antenna check finds no SRAM pin and no gate that an SRAM drives over the limit on run 35's stream (runs/r35_macro_diodes.rst). Closed in run 34 (runs/r34_heavy_stages.rst): the slew of the sample memory's `A_MEN` and `A_ADDR[2]` and of `host_clk_i`'s pad output, and the setup misses that run 31 added in the channel arbiter's `mem_din` and the BIST controller's `br_data`. Closed in run 24 (runs/r24_delay_lines.rst): the 13 open nets of the ECO stage, the slew and capacitance pins at slow, the shift output `mbist_done_o`, and the NWell slivers in the keep-out. Earlier runs closed the density window over the keep-out (run 23), hold, clock-pin slew and slew at typical and fast (run 21, runs/r21_multiplier_cut.rst).
 
 The layout of the present sources is run 35's, from an empty build folder: the front end of `b57ed8d`, the falling-edge input delays of `smp_sync_i` of `ccff198`, the ECO stage of `3dd6d57` and the macro diodes of `b617a2e`. The sign-off's `sdc`, `constrained` and `clocks` groups pass, slew, capacitance and fanout are met in every mode and corner, and hold, recovery, removal, DRC, LVS, the sign-off's antenna check, IR drop and the project's own checks but the stricter antenna check pass on the final netlist and stream. The tree holds no ECO script or metal patch made for one layout alone: the ECO stage (flow/eco.tcl, flow/eco_route.tcl) is part of every `make signoff`.
 
 Open, the first two in signoff/pending with their figures and attempts:
 
 - Setup at slow in func and mbist, -0.215 ns in run 35 (74 endpoints, TNS -3.69 ns): the Viterbi decoder's `cm_wdata` from `request_count` (-0.215 ns, 2 endpoints) and 10 more endpoints in the decoder (-0.050 ns at most), the FFT's `u_delay5` ring entries (-0.135 ns, 12 endpoints), the equalizer's `out_fifo` (-0.091 ns, 49 endpoints) and the FFT's `u_multiply1` (-0.021 ns, 1 endpoint). Run 34, on run 31's routed database, read -0.399 ns, worst at `u_delay5`, where the pointer register and the ring entry hang behind different clock gates on branches that part about 1 ns from the clock pin, so the 5 % derate acts on 3.2 to 3.7 ns of unshared clock path. Run 35's failing paths were not expanded. What is left is the clock tree (a shorter unshared clock path between gated branches, at the tree and global-route stages) or register stages in the failing paths, an RTL change with the sign-off report as its reason.
-- The sign-off command's antenna check (a row whose reason starts with 'tool:'): it runs check_antennas on the routed database, which does not see the metal and gates inside the SRAM macros, so it passed the stream on which issue 34 found six SRAM input nets over the limit. The project's own `make antenna-final` (scripts/strict_antenna.sh) stands in: a copy of the kit's KLayout antenna deck, generated at run time, in which a diode or driver counts only from the metal that joins it, on the final stream with the macros' own layout. On run 35's stream it fails on 8 gates of four standard-cell nets at 200.10 to 200.45 against the limit of 200, nets that check_antennas passes and that have no macro pin. What is left is a ratio margin in the ECO stage's antenna repair, so that nets just under the limit by check_antennas get a diode, and a run from the ECO stage.
+- The sign-off command's antenna check (a row whose reason starts with 'tool:'): it runs check_antennas on the routed database, which does not see the metal and gates inside the SRAM macros. The project's own `make antenna-final` (scripts/strict_antenna.sh) stands in: a copy of the kit's KLayout antenna deck, generated at run time, in which a diode or driver counts only from the metal that joins it, on the final stream with the macros' own layout. On run 35's stream it fails on 8 gates of four standard-cell nets at 200.10 to 200.45 against the limit of 200, nets that check_antennas passes and that have no macro pin. What is left is a ratio margin in the ECO stage's antenna repair, so that nets just under the limit by check_antennas get a diode, and a run from the ECO stage.
 - The bench's twelve runs took 48 s in run 35's sign-off run and 103 s in `make ci` on `8812b97` beside its other tests, against the command's 40 s guideline. A profile of the bench (callgrind and perf on the sign-off command's own build) put about half of the time into the scheduling of the design's 236 gated clocks and a quarter into the clock-gate cell model, and 0.3 % into the testbench itself, so no testbench change was found that gains much.
 - Workload power is 42.83 mW with the balance and clock-pin buffers (run 35). The BIST draws less (see the table).
 
