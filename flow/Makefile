@@ -23,7 +23,7 @@ CTS_INPUTS = $(FLOW_DIR)/clock_macros.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/sdc/
 CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts_design.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/sdc/shift.sdc $(FLOW_DIR)/config.mk
 GRT_INPUTS = $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/global_route_antennas.tcl $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/config.mk
 ROUTE_INPUTS = $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/config.mk
-ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_keep.py $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/keepout.tcl \
+ECO_INPUTS = $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_keep.py $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna_margin.tcl $(FLOW_DIR)/keepout.tcl \
   $(FLOW_DIR)/sdc/shift.sdc $(FLOW_DIR)/config.mk
 FINISH_INPUTS = $(FLOW_DIR)/keepout_fill.tcl $(FLOW_DIR)/config.mk
 GDS_INPUTS = $(FLOW_DIR)/seal_ring.sh $(FLOW_DIR)/front_fill.py $(FLOW_DIR)/metal_fill.py $(FLOW_DIR)/config.mk

@@ -144,19 +144,60 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maz
 log_cmd detailed_route {*}$route_args
 
 # Diodes are legalized with every other cell held. The routing stage leaves a
-# few nets over the ratio after its one round, so up to three more run here.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# few nets over the ratio after its one round, so more rounds run here: a
+# round of repair_antennas while check_antennas finds a violation, else a round
+# of diodes at the gate inputs within the margin of the limit
+# (antenna_margin.tcl), each followed by the detailed route.
+source [file join [file dirname [info script]] antenna_margin.tcl]
+set antenna_margin 3
+proc ::lock_placed {block} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  set diodes [repair_antennas]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  return $locked
+}
+set margin_rounds 0
+for {set round 0} {$round < 6} {incr round} {
+  if {[check_antennas]} {
+    set locked [lock_placed $block]
+    set diodes [repair_antennas]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$diodes} break
+  } else {
+    set pins [antenna_margin_pins $antenna_margin]
+    if {![llength $pins]} break
+    if {$margin_rounds == 2} {
+      foreach pin $pins {
+        lassign $pin iterm ratio limit layer
+        puts "eco: left within the margin: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $ratio of $limit on $layer"
+      }
+      break
+    }
+    incr margin_rounds
+    # The new diodes' nets are routed again whole, as the functional
+    # session's nets are above.
+    log_cmd global_route -start_incremental
+    set diode_nets [antenna_margin_diodes $pins]
+    set locked [lock_placed $block]
+    log_cmd detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+    log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion
+    dict for {name net} $diode_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: [dict size $diode_nets] nets routed again for margin diodes"
   }
-  if {!$diodes} break
   log_cmd detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
