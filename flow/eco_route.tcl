@@ -182,8 +182,8 @@ for {set round 0} {$round < 6} {incr round} {
     # The new diodes' nets are routed again whole, as the functional
     # session's nets are above.
     log_cmd global_route -start_incremental
-    set diode_nets [antenna_margin_diodes $pins]
     set locked [lock_placed $block]
+    set diode_nets [antenna_margin_diodes $pins]
     log_cmd detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
