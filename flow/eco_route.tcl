@@ -189,7 +189,8 @@ for {set round 0} {$round < 6} {incr round} {
       $inst setPlacementStatus PLACED
     }
     check_placement
-    log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion
+    log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_margin.rpt
     dict for {name net} $diode_nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {

@@ -436,3 +436,13 @@ Every run that decided something, with its record. Slack is setup at the slow co
      - clean; no antenna net in check_antennas; LVS matched
      - 1.861
      - r35_macro_diodes.rst
+   * - run 36, ``make signoff`` on run 35's routed database with antenna diodes at gate inputs near the limit in the ECO stage
+     - ``98c71fc``
+     - sign-off: ``SIGNOFF OPEN``, ``slack`` open on setup at slow alone; DRC clean, LVS matched; the stricter antenna check on the stream passes
+     - -0.136
+     - -3.14
+     - +0.051 (fast), met in every mode
+     - 0
+     - clean; no antenna net in check_antennas; LVS matched
+     - 1.861
+     - r36_margin_diodes.rst
